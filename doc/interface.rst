@@ -1,0 +1,284 @@
+Wold-SISO interface
+===================
+
+The block has three streaming ports on ``clk`` (samples in, a priori in,
+extrinsic out), an AHB-Lite subordinate on ``hclk``, and scan. The arithmetic
+and the schedule behind these ports are in the specification
+(``specification.rst``).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 1.176 ns
+   * - ``rst_n``
+     - in
+     - 1
+     -
+     - core reset, active low, asynchronous assertion
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - fabric clock, 2.5 ns
+   * - ``hresetn``
+     - in
+     - 1
+     - hclk
+     - fabric reset, active low, released synchronously to ``hclk``
+   * - ``smp_valid``
+     - in
+     - 1
+     - clk
+     - sample beat valid
+   * - ``smp_ready``
+     - out
+     - 1
+     - clk
+     - sample beat taken when both are high
+   * - ``smp_data``
+     - in
+     - 64
+     - clk
+     - step k of subblock t in bits 8 t + 7 to 8 t
+   * - ``apr_valid``
+     - in
+     - 1
+     - clk
+     - a priori beat valid
+   * - ``apr_ready``
+     - out
+     - 1
+     - clk
+     - a priori beat taken when both are high
+   * - ``apr_slot``
+     - in
+     - 1
+     - clk
+     - slot that the beat is for
+   * - ``apr_data``
+     - in
+     - 48
+     - clk
+     - LLR of step k of subblock t in bits 6 t + 5 to 6 t
+   * - ``ext_valid``
+     - out
+     - 1
+     - clk
+     - extrinsic beat valid
+   * - ``ext_ready``
+     - in
+     - 1
+     - clk
+     - extrinsic beat taken when both are high, low stalls the detector
+   * - ``ext_slot``
+     - out
+     - 1
+     - clk
+     - slot of the beat's frame
+   * - ``ext_pass``
+     - out
+     - 2
+     - clk
+     - pass of the beat, 1 to 3
+   * - ``ext_data``
+     - out
+     - 48
+     - clk
+     - extrinsic LLR of step k of subblock t in bits 6 t + 5 to 6 t
+   * - ``ahb_hsel``, ``ahb_haddr``, ``ahb_htrans``, ``ahb_hwrite``,
+       ``ahb_hsize``, ``ahb_hwdata``, ``ahb_hready``
+     - in
+     - 1, 12, 2, 1, 3, 32, 1
+     - hclk
+     - AHB-Lite subordinate inputs
+   * - ``ahb_hreadyout``, ``ahb_hrdata``, ``ahb_hresp``
+     - out
+     - 1, 32, 1
+     - hclk
+     - AHB-Lite subordinate outputs
+   * - ``scan_en``
+     - in
+     - 1
+     - shift
+     - scan shift enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 40, 40
+     - shift
+     - chains 0 to 31 are tile t chain c at 4 t + c, chains 32 to 38 are the
+       top's ``clk`` chains, chain 39 is the ``hclk`` chain
+
+Streaming ports
+---------------
+
+All three streaming ports follow the valid/ready rule. A beat is taken at a
+rising edge of ``clk`` at which both are high. A sender holds a valid beat
+stable until it is taken. Every input is registered at the south edge, and
+every output comes straight from a register.
+
+Samples
+~~~~~~~
+
+A frame is 512 beats in step order. Frames go to slots 0, 1, 0, ... counted
+from the end of the core reset. ``smp_ready`` is high while the slot of the
+next frame is empty or loading and the core is out of reset. It falls after the
+512th beat of a frame and stays low until the slot of the following frame is
+empty. There is no frame marker.
+
+A priori
+~~~~~~~~
+
+A slot waits for a priori after its pass 1 and its pass 2 have read their last
+step. ``apr_ready`` is high while some slot waits for a priori and has taken
+fewer than 512 beats. When both slots wait, the beats go to the slot that began
+waiting first. A beat whose ``apr_slot`` names the other slot is taken and
+dropped, and sets ERROR.APR_SLOT. The next pass of a slot is ready when its
+512th a priori beat has been taken.
+
+Extrinsic output
+~~~~~~~~~~~~~~~~
+
+Each pass gives 512 beats in step order, tagged with ``ext_slot`` and
+``ext_pass``. Passes come out in the order in which they ran.
+
+- ``ext_ready`` low stalls the detector within four cycles (see the
+  specification). The beats made meanwhile wait in the output FIFO, and none is
+  lost, repeated or reordered.
+- ``ext_ready`` must not wait for ``ext_valid``. The detector makes no beat
+  while ``ext_ready`` is low, so a decoder that waits for a beat before it
+  raises ``ext_ready`` would never see one. When a beat does exist, it is shown
+  on the port whether ``ext_ready`` is high or low.
+
+Outcome where requests meet
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - sample beat for a slot that still runs its frame
+     - ``smp_ready`` stays low until the slot is empty
+   * - a priori beat while no slot waits for a priori
+     - ``apr_ready`` is low and nothing is taken
+   * - a priori beat for the slot that does not wait, or waits second
+     - taken and dropped, ERROR.APR_SLOT is set
+   * - both slots have a ready pass
+     - the slot that did not run last goes first
+   * - ``ext_ready`` low at any phase (mid-window, window or pass seam, drain)
+     - the detector holds within four cycles and resumes bit-exact
+   * - sample or a priori beats while ``ext_ready`` is low
+     - taken as usual, the memory writes do not wait for the output
+   * - table commit while the slot runs a frame
+     - the running frame keeps its table, the next frame of the slot takes
+       the new one
+   * - table commit while that table's crossing is busy
+     - remembered, and carried out when the crossing is idle again
+   * - AHB write to a table register after its commit
+     - changes the register only, the commit carries the value at commit time
+   * - AHB access during a core reset
+     - completes as usual
+   * - beats during a core reset
+     - no port takes a beat, ``ext_valid`` is low
+   * - core reset in the middle of a frame
+     - the partial frame and all a priori are dropped, the next beat taken is
+       beat 0 of a frame for slot 0
+   * - fabric reset during a table crossing
+     - the core takes the committed data unchanged, or does not take it
+
+Registers
+---------
+
+The register file sits on ``hclk``. Accesses are 32-bit words (``ahb_hsize`` =
+2) at addresses that are multiples of 4. Reads and writes take no wait state.
+A non-word size, a misaligned address or an address not in the table below
+gets the two-cycle ERROR response and changes nothing. Writes to read-only
+registers are ignored with OKAY. IDLE and BUSY transfers get OKAY.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x000
+     - STATUS
+     - RO
+     - 0
+     - [2:0] slot 0 state, [6:4] slot 1 state, [8] table 0 commit busy,
+       [9] table 1 commit busy, [10] core has its tables
+   * - 0x004
+     - COMMIT
+     - WO, reads 0
+     - 0
+     - writing 1 to [0] or [1] commits table 0 or 1 with its scale
+   * - 0x008
+     - ERROR
+     - W1C
+     - 0
+     - [0] APR_SLOT, an a priori beat named the wrong slot,
+       [1] STALL_LATE, a stall took more than four cycles
+   * - 0x00C
+     - STALL_MAX
+     - RO
+     - 0
+     - [3:0] largest stall latency in cycles since the core reset,
+       saturating at 15
+   * - 0x040 + 4 w, w = 0 to 4
+     - TABLE0_w
+     - RW
+     - 0
+     - table 0 bits [32 w + 31 : 32 w], word 4 holds bits [139:128] in [11:0]
+       and the scale n in [14:12]
+   * - 0x060 + 4 w, w = 0 to 4
+     - TABLE1_w
+     - RW
+     - 0
+     - table 1 as table 0
+
+Unused bits read 0. Slot state codes are those of the specification. STATUS,
+STALL_MAX and ERROR come over the status crossing, so they lag the core by a
+few ``hclk`` cycles and read 0 until the first status word after a fabric
+reset.
+
+Commit
+~~~~~~
+
+A write of 1 to COMMIT[s] copies TABLE s and its scale into the crossing's
+holding register and sends it to the core, where it becomes slot s's pending
+table. STATUS[8 + s] is high from the write until the core has acknowledged.
+Slot s takes its pending table when it starts pass 1 of its next frame. A
+second commit while the first is busy is remembered, once.
+
+Resets
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - What it does
+   * - ``rst_n``
+     - clears the core, empties both slots and the output FIFO, drops the
+       active and pending tables, and keeps AHB working. After release the
+       core asks for both tables once, the fabric side answers with a commit
+       of both TABLE registers, and STATUS[10] stays low until they have
+       arrived.
+   * - ``hresetn``
+     - clears the registers, ERROR and the fabric side of each crossing. The
+       core keeps its tables and runs on. A commit in flight either arrives
+       unchanged or not at all.

@@ -1,0 +1,613 @@
+Wold-SISO detector specification
+================================
+
+Wold-SISO is one faster-than-Nyquist soft-in/soft-out detector of the gateway
+modem. It sits between the channel-shortening front end and the LDPC decoder.
+It runs max-log BCJR on an 8-state intersymbol-interference trellis over a
+4,096-symbol rail frame, and exchanges soft bits with the decoder over three
+passes per frame. The frame is cut into eight subblocks of 512 steps, and eight
+identical tiles (``siso_tile``) process them side by side, one step per tile
+per cycle. The top level (``siso_top``) holds the memories, the feeders, the
+sequencer, the output path and the AHB-Lite registers.
+
+The design is built in ASAP7. The core clock ``clk`` runs at 850 MHz
+(1.176 ns) at SS, 0.63 V, 100 C. The fabric clock ``hclk`` runs at 400 MHz
+(2.5 ns) and is asynchronous to ``clk``.
+
+This document fixes the arithmetic bit by bit, the schedule, the tile
+interface and the physical plan. The ports and registers seen from outside
+are given in the interface specification (``interface.rst``). The reference
+model in ``model/`` follows this document, and the RTL and the testbench are
+held to the model bit for bit.
+
+Number formats
+--------------
+
+All signed values are two's complement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Width
+     - Range
+   * - channel sample r
+     - 8 bits, signed
+     - -128 to 127
+   * - a priori and extrinsic LLR
+     - 6 bits, signed, saturating
+     - -32 to 31
+   * - channel tap h0 to h3
+     - 9 bits, signed
+     - -256 to 255
+   * - branch energy E0 to E7
+     - 13 bits, unsigned
+     - 0 to 8191
+   * - branch metric gamma
+     - 7 bits, unsigned
+     - 0 to 127
+   * - state metric alpha, beta
+     - 10 bits, wrap-around
+     - modulo 1024
+   * - extrinsic scale n
+     - 3 bits, unsigned
+     - 0 to 7
+
+An LLR is positive when it favours a zero bit. Bit b maps to the symbol
+x = +1 for b = 0 and x = -1 for b = 1.
+
+Trellis
+-------
+
+The channel has memory 3. At step k the state is the three previous bits,
+s = 4 b(k-1) + 2 b(k-2) + b(k-3). A branch is named by four bits,
+j = 8 b(k) + 4 b(k-1) + 2 b(k-2) + b(k-3), so branch j leaves state
+s = j mod 8 and enters state s' = floor(j / 2). Each state has two leaving
+branches (b(k) = 0 and 1) and two entering branches, j = 2 s' and 2 s' + 1.
+
+Table
+-----
+
+Each carrier has a table of 140 bits and a scale n. The table holds four taps
+and eight branch energies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+   * - h(i), i = 0 to 3
+     - [9 i + 8 : 9 i]
+   * - E(e), e = 0 to 7
+     - [36 + 13 e + 12 : 36 + 13 e]
+
+Branch metrics
+--------------
+
+The branch metric unit computes the 16 branch metrics of one step from the
+sample r, the a priori LLR La and the table. In pass 1 La is taken as 0.
+
+1. Tap products: p(i) = r x h(i), for i = 0 to 3 (17 bits, signed).
+2. Correlation: c(j) = x0 p(0) + x1 p(1) + x2 p(2) + x3 p(3), where x0 to x3 are
+   the symbols of b(k) to b(k-3) of branch j (19 bits, signed).
+3. Energy index: e(j) = 4 (b(k-1) xor b(k)) + 2 (b(k-2) xor b(k)) + (b(k-3) xor b(k)).
+   Branch j and its complement share an energy, since their noiseless outputs
+   differ only in sign.
+4. Distance: d(j) = floor(c(j) / 16) - E(e(j)). The division is an arithmetic
+   shift right by four (15 bits, signed).
+5. Normalization: q(j) = min(d(j) - m, 95), where m is the least of the 16
+   values d(j). So q lies in 0 to 95.
+6. A priori term: a0 = max(La, 0) and a1 = max(-La, 0).
+7. Branch metric: gamma(j) = q(j) + a0 if b(k) = 0, and q(j) + a1 if b(k) = 1.
+
+A larger metric is more likely. Software chooses taps and energies so that
+floor(c/16) - E approximates the correlation metric (2 r y - y^2) / (2 sigma^2)
+for the noiseless output y of each branch, up to a common factor. Subtracting
+m changes no decision and no LLR, because it is common to all 16 branches of
+the step. The clamp at 95 keeps gamma within 0 to 127 with the a priori term.
+
+Add-compare-select
+------------------
+
+Metrics are kept modulo 1024. Two values are compared by their wrapped
+difference, diff(a, b) = ((a - b) mod 1024) read as a signed 10-bit number.
+
+Forward recursion, for each state s'::
+
+    cand0 = alpha_k(2 s'     mod 8) + gamma_k(2 s')
+    cand1 = alpha_k(2 s' + 1 mod 8) + gamma_k(2 s' + 1)
+    alpha_k+1(s') = cand1 if diff(cand1, cand0) > 0, else cand0
+
+Backward recursion, for each state s::
+
+    cand0 = beta_k+1(floor(s / 2))     + gamma_k(s)
+    cand1 = beta_k+1(floor(s / 2) + 4) + gamma_k(s + 8)
+    beta_k(s) = cand1 if diff(cand1, cand0) > 0, else cand0
+
+All sums are taken modulo 1024. A tie keeps cand0.
+
+The recursion is one cycle by construction, because the next step needs its
+result. It is the longest logic path of the tile.
+
+Why 10 bits suffice. Every state is reached from every state in exactly three
+steps. A metric vector that is three or more steps from any start therefore
+spreads over at most 3 x 127 = 381, since each state's metric lies between the
+largest metric three steps back and that value plus 381. The first steps from
+equal metrics spread less. Two candidates of one compare differ by at most
+381 + 127 = 508, which is inside the 511 that a signed 10-bit difference can
+order. Every start vector of a recursion is either all zeros or a metric of an
+earlier recursion, so the bound holds everywhere.
+
+Extrinsic LLR
+-------------
+
+For step k the extrinsic unit takes alpha_k (the forward metrics before the
+step), the 16 values gamma_k(j) and beta_k+1 (the backward metrics after the
+step).
+
+1. Relative metrics: A(s) = diff(alpha_k(s), alpha_k(0)) and
+   B(s) = diff(beta_k+1(s), beta_k+1(0)). Both lie in -381 to 381, so they are
+   exact.
+2. Branch sums: S(j) = A(j mod 8) + gamma_k(j) + B(floor(j / 2)).
+3. APP: M0 is the largest S(j) over j < 8 (b(k) = 0), M1 the largest over
+   j >= 8, and APP = M0 - M1.
+4. Extrinsic: X = APP - La. The a priori term of the branch metrics cancels
+   exactly, so X lies in -1651 to 1651.
+5. Scaling: Y = floor((X n + 4) / 8), which is X n / 8 rounded half up.
+6. Output: Y saturated to -32 to 31.
+
+With n = 0 every output is 0. With n = 7 the largest magnitude before
+saturation is 1445.
+
+Sliding window
+--------------
+
+A pass of one subblock is cut into windows of W steps. W is the RTL parameter
+``WINDOW``, from 16 to 24. The number of windows is N = ceil(512 / W), and the
+last window holds 512 - (N - 1) W steps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - W
+     - N
+     - last window
+     - bubble per pass
+   * - 16
+     - 32
+     - 16
+     - 0
+   * - 20
+     - 26
+     - 12
+     - 8
+   * - 24
+     - 22
+     - 8
+     - 16
+
+Time is counted in periods of W cycles. In period p the forward recursion runs
+window p and stores alpha, the sample and the a priori of each step in the
+window buffer. In period p + 1 the backward recursion runs window p in reverse
+order and the extrinsic unit takes each step as beta reaches it. The output
+reversal buffer puts the extrinsic LLRs of the window back in step order. A
+short last window leaves W minus its length idle cycles in its forward period
+and in its backward period.
+
+The forward recursion runs through all windows of the subblock without a
+restart. Its start metrics at step 0 are:
+
+- all zeros in pass 1 and in tile 0,
+- otherwise the final forward metrics (alpha_512) of tile t - 1 from the
+  previous pass of the same frame.
+
+The backward recursion of window j starts at the end of the window from:
+
+- all zeros in pass 1,
+- otherwise, for j < N - 1, the backward metrics at the start of window j + 1
+  (beta at step (j + 1) W) from the previous pass of the same frame,
+- for the last window, the backward metrics at step 0 of tile t + 1 from the
+  previous pass of the same frame,
+- all zeros for the last window of tile 7.
+
+Each pass stores, for every window j, beta at step j W for the next pass. There
+are no training recursions.
+
+Frames and passes
+-----------------
+
+A frame has 512 sample beats. Beat k carries step k of all eight subblocks, so
+subblock t (symbols 512 t to 512 t + 511) is in bits 8 t + 7 to 8 t. A priori
+and extrinsic beats carry 6-bit LLRs in the same order (bits 6 t + 5 to 6 t).
+
+Frames go to two frame slots in turn (0, 1, 0, ...), counted from the end of
+the core reset. Slot s uses carrier table s and its scale n. A frame waits at
+the sample port until its slot is empty. Each slot runs passes 1, 2 and 3 in
+order, and every pass reads its samples from the slot's sample memory.
+
+.. list-table:: Slot states
+   :header-rows: 1
+
+   * - Code
+     - State
+     - Left when
+   * - 0
+     - empty
+     - the first sample beat of the slot's frame is taken
+   * - 1
+     - loading samples
+     - 512 beats are in
+   * - 2
+     - pass ready
+     - the sequencer starts the pass
+   * - 3
+     - pass running
+     - the forward side has read the pass's last step
+   * - 4
+     - loading a priori
+     - 512 a priori beats are in
+
+After pass 3 has read its last step the slot is empty again. After passes 1 and
+2 it waits for a priori (state 4), and then is ready for the next pass.
+
+The sequencer decides at the start of each period what the forward side runs.
+It continues the running pass, or starts a ready pass, or leaves the forward
+side idle for the period. When both slots have a ready pass it takes the slot
+that did not run last. When only one has, it takes that one, so a single frame
+never waits for a second. A new pass starts in the period right after the
+previous pass's last forward window, so the backward side of one pass and the
+forward side of the next overlap and the table switch costs no cycle.
+
+A table and a scale are taken for the whole frame. The core keeps, for each
+slot, a pending copy that a commit from the fabric side fills, and an active
+copy that is loaded from the pending copy when the slot starts pass 1. All
+three passes of a frame use one table and one scale.
+
+A priori beats are written into the a priori memory of the slot that waits for
+them. Writes from the ``smp_`` and ``apr_`` ports into memory never wait for the
+extrinsic side, so a decoder that holds ``ext_ready`` low until its a priori is
+taken cannot deadlock the block.
+
+Throughput
+----------
+
+Each tile takes one step per cycle, so the block peaks at eight steps per cycle.
+Let L be the latency from a step to its extrinsic beat (about 2 W + 12
+cycles). For the two-frame, three-pass workload A1 B1 A2 B2 A3 B3 with a decoder
+that returns a priori from the cycle after a pass's last extrinsic beat, the
+passes take 6 x 512 cycles, A2 and A3 each wait about L cycles for their a
+priori, and the end drains L. This gives about 3,072 + 3 L cycles for 24,576
+steps, or 7.6 steps per cycle at W = 16.
+
+The sustained figure counts from the cycle after the last sample beat of the
+first frame is taken, when A1 may start, to the last extrinsic beat of B3. It
+leaves out the one-time load of the first frame, which overlaps the other
+slot's passes in continuous traffic. The end-to-end figure counts from the
+first sample beat and is printed beside it. The requirement is 7.2 steps per
+cycle sustained.
+
+Stall
+-----
+
+``ext_ready`` is registered at the south edge. Let edge 0 be the first rising
+edge of ``clk`` at which that port register samples ``ext_ready`` low. The
+registered value passes one stage at the sequencer, one spine stage beside
+each tile pair and the tile's own input register, which drives the clock-gate
+enables of every tile register group. So every tile register holds from edge 4
+on while ``ext_ready`` stays low, and the requirement of four core cycles is
+met with no multicycle path. We call this copy of the stall signal, as the
+tiles see it, ``run``.
+
+The raw ``ext_ready`` holds the ``ext_`` output register and the read side of
+the output FIFO directly, so the beat refused at edge 0 is neither lost nor
+reordered. The FIFO takes every beat made after the stall starts. An empty
+output register loads while ``ext_ready`` is low, so a valid beat is always
+shown when one exists.
+
+An SRAM read is the first stage that the stall holds. While ``run`` is low at a
+feeder, the macro reads the word that it read last again, so its output and the
+capture register hold with the rest, and no word is lost or repeated.
+
+The status register STALL_MAX holds the largest stall latency seen since the
+core reset: the number of rising edges from edge 0 to the first edge at which
+every tile holds. The design gives 4.
+
+Resets
+------
+
+``rst_n`` resets the core and ``hresetn`` the fabric side. Each acts alone.
+
+- ``rst_n`` is asserted asynchronously and released through a two-stage
+  synchronizer. A reset pipeline then brings a synchronous reset to the tiles
+  and the top's core logic. While the core is in reset, ``smp_ready``,
+  ``apr_ready`` and ``ext_valid`` are low, the slots are empty and the frame
+  count restarts at slot 0. AHB accesses still complete.
+- A core reset drops every partial frame and all a priori. The front end and
+  the decoder must drop theirs too and restart at beat 0 of a new frame, since
+  the sample port carries no frame marker. They must take the same reset.
+- After ``rst_n`` ends, the core asks the fabric side once for both tables and
+  both scales, and starts no pass until both have arrived. So the core never
+  runs on reset tables while AHB reads back programmed ones.
+- ``hresetn`` is asserted asynchronously and released synchronously to
+  ``hclk``, as AHB requires of its reset. The fabric logic takes it directly,
+  with no synchronizer, so an access whose address phase comes in the first
+  cycle after release is taken. Its release is timed against ``hclk`` like the
+  other AHB inputs.
+- While the fabric side is in reset, the core keeps its taken tables and runs
+  on. A reset returns only its own side of each crossing to idle.
+
+Clock-domain crossings
+----------------------
+
+Tables, scales and status cross between ``hclk`` and ``clk`` as held data with
+a four-phase request and acknowledge, each control line through a two-stage
+synchronizer.
+
+- Each table crossing (fabric to core) carries 143 bits: the table and its
+  scale. The fabric side loads its holding register only when its request and
+  its synchronized acknowledge are both low. The holding register has no
+  reset, so a fabric reset in the middle of a handshake cannot change the data
+  that the core may still capture. A commit written while its crossing is busy
+  is remembered and starts when the crossing is idle again.
+- The status crossing (core to fabric) repeats continuously. It carries the
+  slot states, STALL_MAX, the core's need for tables after its reset, and the
+  error events seen since the previous status word.
+
+Tile interface
+--------------
+
+Tiles are identical and know nothing of their place. The top supplies every
+value that differs between tiles (start metrics of tile 0 and tile 7, and the
+neighbours' metrics).
+
+The tile registers ``run`` on its pin. The registered copy enables every other
+tile register. An *active edge* is a rising edge at which that copy is high.
+All tile inputs but ``run`` and ``rst`` are sampled at active edges only, and
+all tile outputs change at active edges only. The top drives the tile inputs
+from registers enabled by its own copy of the same signal, so the top and the
+tiles stop and restart in the same cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - core clock
+   * - ``rst``
+     - in
+     - 1
+     - synchronous reset, active high, from the top's reset pipeline
+   * - ``run``
+     - in
+     - 1
+     - global stall, low holds the tile from the next cycle on
+   * - ``stp_valid``
+     - in
+     - 1
+     - a forward step is presented
+   * - ``stp_first``
+     - in
+     - 1
+     - the step is step 0 of a pass
+   * - ``stp_pass1``
+     - in
+     - 1
+     - the pass is pass 1 (valid with ``stp_first``)
+   * - ``stp_slot``
+     - in
+     - 1
+     - the pass's slot (valid with ``stp_first``)
+   * - ``stp_sample``
+     - in
+     - 8
+     - sample of the step
+   * - ``stp_apriori``
+     - in
+     - 6
+     - a priori LLR of the step, ignored in pass 1
+   * - ``stp_scale``
+     - in
+     - 3
+     - scale n of the pass (valid with ``stp_first``)
+   * - ``bc_table``
+     - in
+     - 140
+     - table of the pass (valid with ``stp_first``)
+   * - ``fbd_in``
+     - in
+     - 80
+     - forward start metrics of the pass (valid with ``stp_first``)
+   * - ``bnd_in``, ``bnd_in_valid``
+     - in
+     - 80, 1
+     - backward start metrics of a window
+   * - ``bnd_out``, ``bnd_out_valid``
+     - out
+     - 80, 1
+     - backward metrics at the start of a window
+   * - ``fbd_out``, ``fbd_out_valid``
+     - out
+     - 80, 1
+     - forward metrics after step 511
+   * - ``llr_valid``, ``llr_data``
+     - out
+     - 1, 6
+     - extrinsic LLR, in step order
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 4, 4
+     - scan, four chains
+
+A metric vector of 80 bits holds state s in bits [10 s + 9 : 10 s].
+
+Rules of the step stream:
+
+- Steps 0 to 511 of a pass come in order, one at each active edge with
+  ``stp_valid`` high. ``stp_first`` marks step 0.
+- Periods are W active cycles long and follow each other from the core reset
+  on. ``stp_first`` comes only in the first cycle of a period. Window j of a
+  pass fills period j of that pass. A short last window is followed by W minus
+  its length cycles with ``stp_valid`` low, so the next pass starts on a period
+  boundary. Between passes the top leaves whole periods idle.
+- ``stp_pass1``, ``stp_slot``, ``stp_scale``, ``bc_table`` and ``fbd_in`` are
+  sampled with ``stp_first`` and are held by the top until the next
+  ``stp_first``. The tile keeps its own copy for each pipeline stage, because at
+  a pass seam its forward side already runs the next pass (another carrier)
+  while its backward side and extrinsic pipeline finish the previous one.
+- ``bnd_in_valid`` is high at exactly one active edge during the forward period
+  of each window of passes 2 and 3, and ``bnd_in`` then holds the start metrics
+  of that window's backward recursion. The tile uses zeros in pass 1.
+- ``bnd_out_valid`` is high at one active edge for each window, in window order,
+  with beta at the window's first step. ``fbd_out_valid`` is high at one active
+  edge for each pass, with alpha after step 511.
+- ``llr_valid`` is high at 512 active edges for each pass, in step order. The
+  latency from step to LLR is fixed for a given W.
+
+Window boundary memory
+----------------------
+
+Word j of the boundary memory of a slot holds, for all eight tiles, beta at the
+start of window j from the previous pass of that slot: tile t in bits
+[80 t + 79 : 80 t]. Three 64x256 macros make 768 bits, of which 640 are used,
+and 64 words: slot s uses words 32 s to 32 s + N - 1.
+
+In each period the top reads word j + 1 for the backward window j of the next
+period, and writes the word that the tiles' ``bnd_out`` gives. For the last
+window, tile t takes tile t + 1's part of word 0, and tile 7 takes zeros. The
+new word 0 of a pass is made in the pass's second period, but tile t - 1 reads
+the old one at the end of the pass, so the top holds the new word in a
+register and writes it once the old word has been read.
+
+The final forward metrics of each tile are kept in registers for each slot
+(2 x 640 bits). Tile t starts each pass from tile t - 1's entry of its slot,
+and tile 0 from zeros.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macros
+     - Use
+   * - channel samples
+     - 4 x fakeram_256x64
+     - two per slot, word k of slot s at macro 2 s + floor(k / 256)
+   * - a priori
+     - 4 x fakeram_256x64
+     - as the samples, 48 of 64 bits used
+   * - window boundary metrics
+     - 3 x fakeram7_64x256
+     - 640 of 768 bits, two slots of up to 32 windows
+
+Each macro sits behind a wrapper. The kit's 256x64 model ORs a write into the
+old word, and the 64x256 ships no model, so each wrapper's macro gets a
+plain-write model of our own for simulation, named at sign-off. A macro's read
+data is valid only in the cycle after the read, and is unknown after a cycle
+without ``ce_in``.
+
+Window length
+-------------
+
+``WINDOW`` is set after the first synthesis, within 16 to 24, to come nearest
+25,000 placed cells a tile. Throughput holds over that range, and the latency
+grows with W. The chosen value and the counts behind it are recorded in
+``runs/``.
+
+Clocks and test
+---------------
+
+- ``clk`` enters at the west edge and runs as a trunk along the spine. Each
+  tile's clock pin is at the middle of its pin edge, and the top's tree is
+  balanced to the tiles' own insertion delay so that the skew over all core
+  registers, tiles included, is 100 ps or less.
+- The SRAMs' clock pins are taken off the macro tree and balanced with the
+  registers that talk to them.
+- Every register group sits behind a clock gate, the kit's ICG with its test
+  enable on ``scan_en``. Clock gates and synchronizers sit behind wrappers.
+- Full scan with separate ``clk`` and ``hclk`` chains. A tile has four chains of
+  under 1,000 flops, brought to top ports without joining tiles. No chain ends
+  on the first stage of a synchronizer. Scan shift runs both clocks at 10 ns
+  (100 MHz) with ``scan_en`` high.
+
+Floorplan
+---------
+
+The block outline is a rectangle of about 382 x 238 um (1.6:1), with the long
+edge south. It is refined after the first synthesis and fixed at RTL freeze
+from the measured tile area at 58% utilization.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - y (um)
+     - Content
+   * - south band
+     - 0 to 50
+     - port registers along the pins, 8 x 256x64 (16.7 x 42 um, pins on the
+       left edge on M4) in facing pairs, feeders and output FIFO at the centre
+   * - lower tile row
+     - 55 to 113
+     - tiles 0 to 3, about 84 x 58 um each, R0, pins on the north edge
+   * - spine
+     - 113 to 175
+     - 3 x 64x256 (33.3 x 46.8 um) at the centre, sequencer, scatter and gather
+       registers along it, AHB-Lite and crossings at the west end
+   * - upper tile row
+     - 175 to 233
+     - tiles 4 to 7, mirrored (MX), pins on the south edge
+
+- Channels between tiles in a row are 12 um or less. The step stream and the
+  extrinsic outputs pass between the south band and the spine through these
+  channels, and on M7 over the lower row.
+- South edge, west to east, subblock-major and LSB first: for each subblock t,
+  ``smp_data[8t .. 8t+7]``, ``apr_data[6t .. 6t+5]``, ``ext_data[6t .. 6t+5]``.
+  Handshake and tag pins sit between subblocks 3 and 4. The order follows the
+  LDPC decoder's interface list.
+- West edge: AHB-Lite, ``clk``, ``hclk``, resets and scan.
+- Routing: tiles M1 to M6, top M1 to M7. Tile rails on M1 and M2, straps on M5
+  and M6 with supply pins on M6. The top's M8 and M9 mesh reaches down through
+  M7 to the tiles' M6 and to the SRAMs' M4 rails by a macro grid.
+- Static IR drop: 1.0% inside a tile and 2.0% in the top grid, fed from M9
+  points at a bump pitch, so that their sum stays within the 3% limit. SRAM
+  power is taken as 1.5 mW for each 256x64 and 2.5 mW for each 64x256.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - core period
+     - 1,176 ps at SS with maximum RC for setup, FF with minimum RC for hold
+   * - uncertainty
+     - 35 ps setup, 8 ps hold
+   * - on-chip variation
+     - 5% early and late, cells and nets
+   * - sample input (``smp_``)
+     - 530 ps
+   * - a priori input (``apr_``)
+     - 470 ps
+   * - extrinsic output (``ext_``)
+     - 590 ps
+   * - ``ext_ready`` in
+     - 530 ps
+   * - ``smp_ready`` and ``apr_ready`` out
+     - 590 ps
+   * - AHB-Lite in and out
+     - 1,375 ps of the 2,500 ps fabric period
+   * - SLVT share
+     - 32% of cells or less
+
+The ACS loop is the only logic that cannot be pipelined. Everything else is
+registered at tile pins, at the spine and at the ports. Flat timing across tile
+and top closes the stall and broadcast paths with no exception.
