@@ -95,8 +95,8 @@ sample r, the a priori LLR La and the table. In pass 1 La is taken as 0.
    differ only in sign.
 4. Distance: d(j) = floor(c(j) / 16) - E(e(j)). The division is an arithmetic
    shift right by four (15 bits, signed).
-5. Normalization: q(j) = min(d(j) - m, 95), where m is the least of the 16
-   values d(j). So q lies in 0 to 95.
+5. Normalization: q(j) = max(d(j) - m + 95, 0), where m is the largest of the
+   16 values d(j). So q lies in 0 to 95, and the most likely branch gets 95.
 6. A priori term: a0 = max(La, 0) and a1 = max(-La, 0).
 7. Branch metric: gamma(j) = q(j) + a0 if b(k) = 0, and q(j) + a1 if b(k) = 1.
 
@@ -104,7 +104,9 @@ A larger metric is more likely. Software chooses taps and energies so that
 floor(c/16) - E approximates the correlation metric (2 r y - y^2) / (2 sigma^2)
 for the noiseless output y of each branch, up to a common factor. Subtracting
 m changes no decision and no LLR, because it is common to all 16 branches of
-the step. The clamp at 95 keeps gamma within 0 to 127 with the a priori term.
+the step. The clamp at 0 only touches branches that are at least 95 below the
+best one, and keeps gamma within 0 to 127 with the a priori term. (Clamping the
+best branches instead would flatten exactly the metrics that decide.)
 
 Add-compare-select
 ------------------
