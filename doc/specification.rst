@@ -613,3 +613,45 @@ Timing budgets
 The ACS loop is the only logic that cannot be pipelined. Everything else is
 registered at tile pins, at the spine and at the ports. Flat timing across tile
 and top closes the stall and broadcast paths with no exception.
+
+Tile port budgets
+~~~~~~~~~~~~~~~~~
+
+Every tile input is launched by a register of the spine stage beside its tile
+pair, and every tile output is captured by a register there. A path across the
+tile edge therefore has one register at each end, and the 1,141 ps left after
+setup uncertainty are split between the two levels. The tile's constraints give
+the top's share as the port delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Top's share
+     - Tile's share
+   * - tile input
+     - 470 ps
+     - 671 ps
+   * - tile output
+     - 590 ps
+     - 551 ps
+
+We sized the top's share from its worst case, a pin at the far end of a tile
+from the spine stage at the centre of the pair. That is about 90 um along the
+row and 30 um into the spine, or about 150 ps of buffered wire at SS.
+
+- Input, top side: clock to output of the spine register (about 50 ps), the
+  wire (150 ps), up to 100 ps of skew between top and tile registers, and the
+  5% derate come to about 320 ps. The 470 ps leave room for detours around the
+  spine SRAMs.
+- Output, top side: the wire (150 ps), the gather into the boundary word or the
+  extrinsic path (about 60 ps), setup (about 20 ps) and skew (100 ps) come to
+  about 330 ps against 590 ps.
+- The tile keeps the larger share on its inputs, because the valid pins
+  (``stp_valid``, ``stp_first``, ``bnd_in_valid``) drive clock gate enables,
+  which must settle before the clock edge at the gate. Every tile output leaves
+  a register.
+
+Minimum delays are 0 on both sides, so hold is met inside each level alone.
+The scan ports take the same split in functional mode. In shift mode every port
+has 40% of the 10 ns period outside the tile for inputs and 50% for outputs.

@@ -1,0 +1,96 @@
+THREADS ?= 4
+WINDOW ?= 16
+BUILD ?= build
+
+.DELETE_ON_ERROR:
+.SECONDARY:
+.SECONDEXPANSION:
+.PHONY: all synth-tile floorplan-tile place-tile equiv-tile synth-top clean FORCE
+
+all: place-tile equiv-tile synth-top
+
+# KIT
+# ASAP7 at the slow corner (SS, 0.63 V, 100 C) in three thresholds.
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+VT = LVT RVT SLVT
+LIB_FILES = $(foreach vt,$(VT),\
+    $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+LEF_FILES = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+    $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+# Small drive strengths crowd the pins, DFFHQx4 has no scan twin, and the
+# block has no latches or falling-edge flops.
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHL* DLL*
+
+# LEVELS
+# Each level sets LEVEL_RTL, LEVEL_SDC and, where needed, LEVEL_PARAMS,
+# LEVEL_BLACKBOXES, LEVEL_MACRO_LIBS and the Tcl files of its layout stages.
+siso_tile_RTL = $(sort $(wildcard rtl/*.sv))
+siso_tile_PARAMS = WINDOW=$(WINDOW)
+siso_tile_SDC = constraints/siso_tile_func.sdc
+siso_tile_CLOCKS = clk
+siso_tile_FLOORPLAN_TCL = $(addprefix flow/siso_tile/,settings.tcl setup.tcl floorplan.tcl pdn.tcl pins.tcl)
+siso_tile_PLACE_TCL = $(addprefix flow/siso_tile/,settings.tcl setup.tcl place.tcl)
+
+siso_top_RTL = $(sort $(wildcard rtl/*.sv))
+siso_top_PARAMS = WINDOW=$(WINDOW)
+siso_top_SDC = constraints/siso_top_func.sdc
+siso_top_BLACKBOXES = siso_tile
+siso_top_MACRO_LIBS = $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_64x256.lib
+
+synth-tile: $(BUILD)/siso_tile/synth/netlist.v
+floorplan-tile: $(BUILD)/siso_tile/floorplan.odb
+place-tile: $(BUILD)/siso_tile/place.odb $(BUILD)/siso_tile/place.png
+equiv-tile: $(BUILD)/siso_tile/equiv/equivalent
+synth-top: $(BUILD)/siso_top/synth/netlist.v
+
+include tools/tools.mk
+-include flow/siso_top/top.mk
+-include ci.mk
+
+# ENVIRONMENT OF A LAYOUT STAGE
+level_environment = DESIGN=$(1) RESULTS_DIR=$(BUILD)/$(1) REPORTS_DIR=$(BUILD)/$(1)/reports \
+    NETLIST=$(BUILD)/$(1)/synth/netlist.v SDC_FILE=$($(1)_SDC) THREADS=$(THREADS) \
+    PLATFORM_DIR=$(PLATFORM_DIR) LIB_FILES='$(LIB_FILES)' LEF_FILES='$(LEF_FILES)' \
+    DONT_USE_CELLS='$(DONT_USE_CELLS)'
+
+# CONTENT STAMPS
+# A stamp is rewritten only when the hash of its prerequisites and settings
+# changes, so a stage runs again for new content and never for a new date.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(BUILD)/%/synth.stamp: $$($$*_RTL) $$($$*_SDC) $(SYNTH_INPUTS) FORCE
+	$(call content_stamp,$($*_PARAMS) $($*_BLACKBOXES) $($*_MACRO_LIBS) $(SYNTH_SETTINGS))
+
+$(BUILD)/%/floorplan.stamp: $(BUILD)/%/synth/netlist.v $$($$*_FLOORPLAN_TCL) $$($$*_SDC) $(LAYOUT_INPUTS) FORCE
+	$(call content_stamp,$(LAYOUT_SETTINGS))
+
+$(BUILD)/%/place.stamp: $(BUILD)/%/floorplan.odb $$($$*_PLACE_TCL) $$($$*_SDC) $(LAYOUT_INPUTS) FORCE
+	$(call content_stamp,$(LAYOUT_SETTINGS))
+
+$(BUILD)/%/place.v: $(BUILD)/%/place.odb ;
+
+$(BUILD)/%/equiv.stamp: $(BUILD)/%/place.v $$($$*_RTL) $(SYNTH_INPUTS) FORCE
+	$(call content_stamp,$($*_PARAMS) $($*_CLOCKS) $(SYNTH_SETTINGS))
+
+# PICTURES
+$(BUILD)/%/place.def: $(BUILD)/%/place.odb ;
+
+$(BUILD)/%/picture.stamp: $(BUILD)/%/place.def flow/$$*/picture.tcl FORCE
+	$(call content_stamp,$(LEF_FILES))
+
+$(BUILD)/%/place.png: $(BUILD)/%/picture.stamp
+	QT_QPA_PLATFORM=offscreen LEF_FILES='$(LEF_FILES)' PICTURE_DEF=$(BUILD)/$*/place.def PICTURE=$@ \
+	    openroad -no_init -exit flow/$*/picture.tcl > $(BUILD)/$*/picture.log 2>&1 \
+	    || { tail -20 $(BUILD)/$*/picture.log; exit 1; }
+
+clean:
+	rm -rf $(BUILD)/siso_tile $(BUILD)/siso_top

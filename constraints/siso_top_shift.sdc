@@ -1,0 +1,81 @@
+# CLOCKS
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name hclk -period 10000 [get_ports hclk]
+set_clock_uncertainty -setup 35 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# VARIATION
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The SRAM views are typical only. Their delays get 10% each way to cover the
+# slow and fast corners.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
+
+# MODE
+# In shift mode scan_en is held high, so every scan flop takes its scan input.
+set_case_analysis 1 [get_ports scan_en]
+
+# ELECTRICAL
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# CORE CLOCK PORTS
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set input_budget 4000
+set output_budget 5000
+
+# Scan chains 0 to 38
+set core_chains {}
+for {set chain 0} {$chain < 39} {incr chain} { lappend core_chains $chain }
+set core_scan_in [get_ports [lmap chain $core_chains {format {scan_in[%d]} $chain}]]
+set core_scan_out [get_ports [lmap chain $core_chains {format {scan_out[%d]} $chain}]]
+set_input_delay {*}$core -max $input_budget $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max $output_budget $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+
+# Streaming ports
+set stream_inputs [get_ports {smp_valid smp_data* apr_valid apr_slot apr_data* ext_ready}]
+set_input_delay {*}$core -max $input_budget $stream_inputs
+set_input_delay {*}$core -min 0 $stream_inputs
+set stream_outputs [get_ports {smp_ready apr_ready ext_valid ext_slot ext_pass* ext_data*}]
+set_output_delay {*}$core -max $output_budget $stream_outputs
+set_output_delay {*}$core -min 0 $stream_outputs
+
+# Core reset
+set_input_delay {*}$core 0 [get_ports rst_n]
+# rst_n is asserted asynchronously and only reaches the reset synchronizer, so
+# its path is bounded to one shift period instead of a recovery check.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n]
+# No hold or removal relation exists to an asynchronous assertion.
+set_false_path -hold -from [get_ports rst_n]
+
+# FABRIC CLOCK PORTS
+set fabric [at_mean_arrival hclk]
+
+# Scan chain 39
+set_input_delay {*}$fabric -max $input_budget [get_ports {scan_in[39]}]
+set_input_delay {*}$fabric -min 0 [get_ports {scan_in[39]}]
+set_output_delay {*}$fabric -max $output_budget [get_ports {scan_out[39]}]
+set_output_delay {*}$fabric -min 0 [get_ports {scan_out[39]}]
+
+# AHB-Lite and fabric reset
+set ahb_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready hresetn}]
+set_input_delay {*}$fabric -max $input_budget $ahb_inputs
+set_input_delay {*}$fabric -min 0 $ahb_inputs
+set ahb_outputs [get_ports {ahb_hreadyout ahb_hrdata* ahb_hresp}]
+set_output_delay {*}$fabric -max $output_budget $ahb_outputs
+set_output_delay {*}$fabric -min 0 $ahb_outputs
+
+# CLOCK CROSSINGS
+# The tester may phase the two shift clocks freely, so the functional
+# crossings keep a one-period bound as in functional mode.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+# The clocks are not related, so no hold relation exists across them.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
