@@ -1,0 +1,47 @@
+source [file dirname [info script]]/setup.tcl
+
+open_stage pins
+
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# The mesh is fed from M9 bumps. M7 to M9 are as dense as the 2% drop budget
+# needs with eight tiles drawing from the middle of the die, and M8 and M9
+# carry no signals. The cut pitches on V6 and V8 are set because pdngen's
+# default via arrays are too dense for the spacing rules of the kit.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 5.4 -offset 2.7 -snap_to_grid
+add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 5.4 -offset 2.7 -snap_to_grid
+add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 5.4 -offset 2.7 -snap_to_grid
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# TILE GRID
+# Tiles bring their supply on M6, under the M7 straps of the core grid.
+define_pdn_grid -name tiles -voltage_domains CORE -macro -cells $tile_master -halo $MACRO_PLACE_HALO
+add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
+
+# SRAM GRID
+# SRAM rails run on M4 under the core grid's M5 straps.
+define_pdn_grid -name srams -voltage_domains CORE -macro -cells [list $port_sram $spine_sram] -halo $MACRO_PLACE_HALO
+add_pdn_connect -grid srams -layers {M4 M5}
+
+pdngen -failed_via_report $reports/pdn_failed_vias.txt
+
+foreach net {VDD VSS} {
+  check_power_grid -net $net -floorplanning -error_file $reports/pdn_$net.rpt
+}
+
+save_stage pdn

@@ -1,0 +1,45 @@
+source [file dirname [info script]]/setup.tcl
+
+open_stage pdn
+read_libraries
+read_timing
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density $PLACE_DENSITY
+
+# SCAN CHAINS
+source [file dirname [info script]]/scan.tcl
+
+# REPAIR
+# scan_en is freed from its case value for the repair, so that its thousands
+# of loads get a buffer tree. The functional value returns for the reports.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
+# DETAILED PLACEMENT
+detailed_placement
+
+# TIMING REPAIR
+# The long paths between the west edge and the far tiles need repeaters
+# sized for timing, not only for slew.
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+improve_placement
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 1 > $reports/place_setup.rpt
+report_checks -path_delay max -format end -group_path_count 50 > $reports/place_endpoints.rpt
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+save_stage place

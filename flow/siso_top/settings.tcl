@@ -1,0 +1,24 @@
+# FLOORPLAN
+set PLACE_SITE asap7sc7p5t
+set TAP_CELL_NAME TAPCELL_ASAP7_75t_R
+set TAP_DISTANCE 25
+# Keep-out between macros and cell rows, across and up.
+set MACRO_PLACE_HALO {2.0 2.0}
+
+# PLACEMENT
+set PLACE_DENSITY 0.6
+
+# ROUTING
+set MIN_ROUTING_LAYER M2
+set MAX_ROUTING_LAYER M7
+
+# POWER
+# Static drop budget of the top grid, and the power that the IR analysis
+# gives each macro. The tile figure is twice what its placed netlist draws at
+# default activity, until the tile's power run replaces it.
+set IR_DROP_LIMIT_PCT 2.0
+set TILE_POWER 25e-3          ;# W
+set PORT_SRAM_POWER 1.5e-3     ;# W
+set SPINE_SRAM_POWER 2.5e-3    ;# W
+set BUMP_PITCH 50.0            ;# um, each rail
+set BUMP_SIZE 16.0             ;# um
