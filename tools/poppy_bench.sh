@@ -34,9 +34,10 @@ for run in "${runs[@]}"; do
     --threads 1 --build-threads 4 $run +period_ns=$period_ns > "$log" 2>&1
   code=$?
   verdict=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -1)
-  if [ $code -ne 0 ] || [ -z "$verdict" ] || grep -q '^BENCH FAIL' "$log"; then
+  trouble=$(grep -m1 -E '^(ERROR|FATAL)|^error:' "$log")
+  if [ $code -ne 0 ] || [ "$verdict" != "BENCH PASS" ] || [ -n "$trouble" ]; then
     status=1
-    verdict=${verdict:-"BENCH FAIL (exit $code, see $log)"}
+    verdict="FAIL (exit $code) ${trouble:-$verdict}"
   fi
   printf '%-28s %s\n' "$name" "$verdict"
 done
