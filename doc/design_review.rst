@@ -1,0 +1,147 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and who worked concrete cases through it. A second round read the plan and the
+requirements again. Each row gives the failing case, its severity, the fix that
+the specification now carries (or why there is none) and the bench run or
+check that covers it. Bench runs are named by their plusargs.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - ``run`` falls at edge 4 at a feeder. The read issued at edge 3 is
+       captured at edge 4 over the word read at edge 2, which was never
+       launched, so steps k and k+1 come out as k+1, k+1 in every subblock.
+     - high
+     - The SRAM read is the first stage that the stall holds. While ``run`` is
+       low the macro re-reads its last word. Port writes never wait for the
+       output side.
+     - ``test=stall`` (1 to 6 cycles mid-window, at a window boundary, at a
+       pass seam, in the drain), RTL assertion on the capture register
+   * - R2
+     - ``ext_ready`` falls just before edge 0 while beat D0 is shown. A port
+       register that sees only the registered ready loads D1 at edge 0, so D0
+       is lost or reordered.
+     - high
+     - The raw ``ext_ready`` holds the output register and the FIFO read side.
+       The registered copy starts the stall.
+     - ``test=backpressure`` with seeds 1 and 2, scoreboard takes every beat
+       once and in order
+   * - R3
+     - ``hresetn`` alone after an odd number of commits clears a toggle
+       crossing, and the core takes a cleared table. ``rst_n`` alone after an
+       even number leaves the core on reset tables.
+     - high
+     - Four-phase request and acknowledge, so a reset returns only its own
+       side to idle. After ``rst_n`` the core asks for both tables once.
+     - ``test=fabric_reset``, ``test=core_reset``
+   * - R4
+     - A branch-metric range of 160 lets two candidates differ by 640, which
+       reads as -384 in 10 bits, so the worse path survives.
+     - high
+     - Branch metrics, a priori term included, lie in 0 to 127, so a compare
+       differs by at most 508.
+     - model compares wrapped and wide metrics on the extreme frames,
+       ``test=extremes``, RTL assertion on every compared difference
+   * - R5
+     - The table copy of a stage is loaded in the cycle its first user reads
+       it, so a pass after the first begins with the other carrier's table,
+       and LLRs in the extrinsic pipeline take the next pass's n.
+     - medium
+     - A pass-start marker travels with the step, each stage loads its own
+       copy one cycle ahead, and n travels with each LLR.
+     - ``test=seam`` (tables differ in every tap, n = 7 and 0)
+   * - R6
+     - Pass 1 had no sample source, and the sustained throughput window was
+       unstated.
+     - medium
+     - Every pass reads its samples from SRAM. The sustained figure counts
+       from the cycle A1 may start, and the end-to-end figure is printed
+       beside it.
+     - ``test=workload`` prints both figures, ``test=single`` has sample gaps
+   * - R7
+     - The tile flop estimate left out listed registers, so the tile and the
+       row outgrew the outline.
+     - medium
+     - 3,300 flops at W = 16 in the plan, outline recomputed, four scan chains
+       a tile.
+     - first synthesis at W = 16 and W = 24, recorded in ``runs/``
+   * - R8
+     - At W = 23 a buffer direction tied to the window index rewrites step 0
+       of the last window before it is read.
+     - low
+     - The direction toggles every period.
+     - bench at the chosen W and at W = 20 (``make bench-w20``)
+   * - R9
+     - The kit's 256x64 model ORs a write into the old word, and the 64x256
+       has only a stub.
+     - medium
+     - Each wrapper's macro has a plain-write model of our own, named at
+       sign-off.
+     - every three-pass run rewrites each a priori and boundary word
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A decoder that waits for ``ext_valid`` before it raises ``ext_ready``
+       hangs the block, because the stall holds every tile and no beat is
+       ever made.
+     - high
+     - The interface requires that ``ext_ready`` never waits for
+       ``ext_valid``. The stall bound of four cycles from ready falling
+       leaves no other way. An empty output register loads while
+       ``ext_ready`` is low, so an existing beat is always shown.
+     - bench assertion on its decoder, ``test=stall``
+   * - S2
+     - A table rewritten in five AHB writes during traffic reaches the core
+       torn, or changes between the passes of one frame.
+     - medium
+     - A commit per table crosses the whole table and its scale into a
+       pending copy, which the slot takes when it starts pass 1. A commit
+       while the crossing is busy is remembered.
+     - ``test=commit``
+   * - S3
+     - ``hresetn`` during a table crossing clears the held data while the
+       request is already in the core's synchronizer, so the core captures
+       zeros or a mix.
+     - high
+     - The holding register has no reset and is loaded only when request and
+       synchronized acknowledge are both low.
+     - ``test=fabric_reset`` (reset at each phase of the handshake)
+   * - S4
+     - After ``rst_n`` alone in mid-frame, beat 200 of the old frame is taken
+       as beat 0 of a new one, and every later frame is misaligned.
+     - medium
+     - A core reset requires the front end and the decoder to drop partial
+       frames and a priori and to restart at beat 0. They take the same
+       reset.
+     - ``test=core_reset``
+   * - S5
+     - ``hresetn`` is released at the pin, but a synchronizer keeps the
+       register file in reset for two more cycles, so a write in the first
+       cycle after release completes with OKAY and changes nothing.
+     - medium
+     - ``hresetn`` is released synchronously to ``hclk``, as AHB requires, and
+       the fabric logic takes it directly with no synchronizer.
+     - ``test=fabric_reset`` (write in the first cycle after release)
