@@ -1,5 +1,4 @@
 THREADS ?= 4
-WINDOW ?= 16
 BUILD ?= build
 
 .DELETE_ON_ERROR:
@@ -29,15 +28,14 @@ DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHL* DLL*
 # LEVELS
 # Each level sets LEVEL_RTL, LEVEL_SDC and, where needed, LEVEL_PARAMS,
 # LEVEL_BLACKBOXES, LEVEL_MACRO_LIBS and the Tcl files of its layout stages.
-siso_tile_RTL = $(sort $(wildcard rtl/*.sv))
-siso_tile_PARAMS = WINDOW=$(WINDOW)
+RTL_FILES = rtl/siso_pkg.sv $(filter-out rtl/siso_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+siso_tile_RTL = $(RTL_FILES)
 siso_tile_SDC = constraints/siso_tile_func.sdc
 siso_tile_CLOCKS = clk
 siso_tile_FLOORPLAN_TCL = $(addprefix flow/siso_tile/,settings.tcl setup.tcl floorplan.tcl pdn.tcl pins.tcl)
 siso_tile_PLACE_TCL = $(addprefix flow/siso_tile/,settings.tcl setup.tcl place.tcl)
 
-siso_top_RTL = $(sort $(wildcard rtl/*.sv))
-siso_top_PARAMS = WINDOW=$(WINDOW)
+siso_top_RTL = $(RTL_FILES)
 siso_top_SDC = constraints/siso_top_func.sdc
 siso_top_BLACKBOXES = siso_tile
 siso_top_MACRO_LIBS = $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_64x256.lib

@@ -1,6 +1,6 @@
 // Detector tile running max-log BCJR over sliding windows of one 512-step subblock.
 module siso_tile #(
-  parameter int WINDOW = 16
+  parameter int WINDOW = siso_pkg::WINDOW
 ) (
   input  logic         clk,
   input  logic         rst,

@@ -1,6 +1,6 @@
 // Top level of the detector: eight tiles, memories, sequencer, output and registers.
 module siso_top #(
-  parameter int WINDOW = 16
+  parameter int WINDOW = siso_pkg::WINDOW
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -360,9 +360,7 @@ module siso_top #(
 
   // TILES
   // Tile t sits in pair t mod 4: tiles 0 to 3 in the lower row, 4 to 7 above.
-  siso_tile #(
-    .WINDOW (WINDOW)
-  ) u_tile0 (
+  siso_tile u_tile0 (
     .clk           (clk),
     .rst           (rst_pair[0]),
     .run           (run_tile[0]),
@@ -388,9 +386,7 @@ module siso_top #(
     .scan_out      (scan_out[3:0])
   );
 
-  siso_tile #(
-    .WINDOW (WINDOW)
-  ) u_tile1 (
+  siso_tile u_tile1 (
     .clk           (clk),
     .rst           (rst_pair[1]),
     .run           (run_tile[1]),
@@ -416,9 +412,7 @@ module siso_top #(
     .scan_out      (scan_out[7:4])
   );
 
-  siso_tile #(
-    .WINDOW (WINDOW)
-  ) u_tile2 (
+  siso_tile u_tile2 (
     .clk           (clk),
     .rst           (rst_pair[2]),
     .run           (run_tile[2]),
@@ -444,9 +438,7 @@ module siso_top #(
     .scan_out      (scan_out[11:8])
   );
 
-  siso_tile #(
-    .WINDOW (WINDOW)
-  ) u_tile3 (
+  siso_tile u_tile3 (
     .clk           (clk),
     .rst           (rst_pair[3]),
     .run           (run_tile[3]),
@@ -472,9 +464,7 @@ module siso_top #(
     .scan_out      (scan_out[15:12])
   );
 
-  siso_tile #(
-    .WINDOW (WINDOW)
-  ) u_tile4 (
+  siso_tile u_tile4 (
     .clk           (clk),
     .rst           (rst_pair[0]),
     .run           (run_tile[0]),
@@ -500,9 +490,7 @@ module siso_top #(
     .scan_out      (scan_out[19:16])
   );
 
-  siso_tile #(
-    .WINDOW (WINDOW)
-  ) u_tile5 (
+  siso_tile u_tile5 (
     .clk           (clk),
     .rst           (rst_pair[1]),
     .run           (run_tile[1]),
@@ -528,9 +516,7 @@ module siso_top #(
     .scan_out      (scan_out[23:20])
   );
 
-  siso_tile #(
-    .WINDOW (WINDOW)
-  ) u_tile6 (
+  siso_tile u_tile6 (
     .clk           (clk),
     .rst           (rst_pair[2]),
     .run           (run_tile[2]),
@@ -556,9 +542,7 @@ module siso_top #(
     .scan_out      (scan_out[27:24])
   );
 
-  siso_tile #(
-    .WINDOW (WINDOW)
-  ) u_tile7 (
+  siso_tile u_tile7 (
     .clk           (clk),
     .rst           (rst_pair[3]),
     .run           (run_tile[3]),
