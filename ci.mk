@@ -1,0 +1,105 @@
+# CONTINUOUS INTEGRATION
+THREADS ?= 4
+BUILD ?= build
+CI_DIR = $(BUILD)/ci
+CI_STEPS = signoff-tile signoff-top place-tile equivalence-tile early-tile synth-top early-top \
+    floorplan-tile floorplan-top slvt-share target-checks
+SIGNOFF_SOURCE_CHECKS = lock,design,bench,mutants
+TILE_PLACED = $(BUILD)/siso_tile/place.def
+TOP_SYNTH = $(BUILD)/siso_top/synth/netlist.v
+TOP_FLOORPLAN = $(BUILD)/siso_top/pdn.def
+ci_passed = @touch $(CI_DIR)/passed/$(patsubst ci-%,%,$@)
+
+.PHONY: ci ci-steps $(addprefix ci-,$(CI_STEPS)) check-targets-bad
+
+# Every step runs under make -k, so a failed step stops only those that
+# depend on it, and these count as failed too.
+ci:
+	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)/passed
+	-@$(MAKE) --no-print-directory -k ci-steps
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    if [ -e $(CI_DIR)/passed/$$step ]; then echo "PASS  $$step"; passed=$$((passed + 1)); \
+	    else echo "FAIL  $$step"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+ci-steps: $(addprefix ci-,$(CI_STEPS))
+
+# SOURCES
+ci-signoff-tile:
+	signoff run signoff/siso_tile.toml --only $(SIGNOFF_SOURCE_CHECKS) -j $(THREADS) --out $(CI_DIR)/signoff/siso_tile
+	$(ci_passed)
+
+ci-signoff-top:
+	signoff run signoff/siso_top.toml --only $(SIGNOFF_SOURCE_CHECKS) -j $(THREADS) --out $(CI_DIR)/signoff/siso_top
+	$(ci_passed)
+
+# TILE THROUGH GLOBAL PLACEMENT
+ci-place-tile:
+	timeout 3600 $(MAKE) --no-print-directory place-tile THREADS=$(THREADS)
+	$(ci_passed)
+
+ci-equivalence-tile: ci-place-tile
+	timeout 1800 $(MAKE) --no-print-directory equiv-tile THREADS=$(THREADS)
+	$(ci_passed)
+
+ci-early-tile: ci-place-tile
+	signoff run signoff/siso_tile.toml --early $(TILE_PLACED) -j $(THREADS) --out $(CI_DIR)/early/siso_tile
+	$(ci_passed)
+
+# TOP
+ci-synth-top:
+	timeout 1800 $(MAKE) --no-print-directory synth-top THREADS=$(THREADS)
+	$(ci_passed)
+
+ci-early-top: ci-synth-top
+	signoff run signoff/siso_top.toml --early $(TOP_SYNTH) -j $(THREADS) --out $(CI_DIR)/early/siso_top
+	$(ci_passed)
+
+# PROJECT TARGETS
+ci-floorplan-tile: ci-place-tile
+	python3 scripts/check_floorplan.py --level siso_tile --def $(TILE_PLACED) --settings flow/siso_tile/settings.tcl
+	$(ci_passed)
+
+# The top is checked once its grid is in, before any register is placed, so
+# halos and its own scan chains are left to the placed database.
+ci-floorplan-top: ci-place-tile
+	timeout 1800 $(MAKE) --no-print-directory floorplan-top THREADS=$(THREADS)
+	python3 scripts/check_floorplan.py --level siso_top --def $(TOP_FLOORPLAN) --settings flow/siso_top/settings.tcl \
+	    --lef $(TILE_LEF) --rules pin_sides,pin_order,tile_rows,channels,sram_pairs,routing_layers
+	$(ci_passed)
+
+ci-slvt-share: ci-place-tile ci-synth-top
+	python3 scripts/check_vt_share.py --tile $(TILE_PLACED) --top $(TOP_SYNTH)
+	$(ci_passed)
+
+ci-target-checks: check-targets-bad
+	$(ci_passed)
+
+# CHECKS ON KNOWN LAYOUTS
+# Each rule of the target checks must pass on the fault-free case and fail on
+# the case that carries its fault.
+TARGET_CASES = tests/cases/floorplan_bad
+TARGET_GOOD = $(CI_DIR)/targets_good
+
+check-targets-bad:
+	@rm -rf $(TARGET_GOOD) && mkdir -p $(TARGET_GOOD)
+	python3 $(TARGET_CASES)/make_cases.py --good --out $(TARGET_GOOD)
+	python3 scripts/check_floorplan.py --pending none --level siso_tile --def $(TARGET_GOOD)/tile.def --settings $(TARGET_GOOD)/tile.mk
+	python3 scripts/check_floorplan.py --pending none --level siso_top --def $(TARGET_GOOD)/top.def --settings $(TARGET_GOOD)/top.mk \
+	    --lef $(TARGET_CASES)/siso_tile.lef
+	python3 scripts/check_vt_share.py --pending none --tile $(TARGET_GOOD)/tile.v --top $(TARGET_GOOD)/top.v
+	{ python3 scripts/check_floorplan.py --pending none --level siso_tile --def $(TARGET_CASES)/tile.def --settings $(TARGET_CASES)/tile.mk; \
+	  python3 scripts/check_floorplan.py --pending none --level siso_top --def $(TARGET_CASES)/top.def --settings $(TARGET_CASES)/top.mk \
+	      --lef $(TARGET_CASES)/siso_tile.lef; \
+	  python3 scripts/check_vt_share.py --pending none --tile $(TARGET_CASES)/tile.v --top $(TARGET_CASES)/top.v; \
+	} > $(CI_DIR)/targets_bad.log || true
+	@cat $(CI_DIR)/targets_bad.log
+	@missed=$$(grep -c '^FAIL ' $(CI_DIR)/targets_bad.log); \
+	for rule in $$(cat $(TARGET_CASES)/misses); do \
+	    grep -q "^FAIL  $$rule " $(CI_DIR)/targets_bad.log || { echo "not caught: $$rule"; exit 1; }; \
+	done; \
+	[ $$missed -eq $$(wc -w < $(TARGET_CASES)/misses) ] || { echo "$$missed misses, expected $$(wc -w < $(TARGET_CASES)/misses)"; exit 1; }; \
+	echo "all $$missed planted faults caught"
