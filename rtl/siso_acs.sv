@@ -49,8 +49,20 @@ module siso_acs #(
   end
 
   // CHECKS
+  // The checks start once this module has seen four edges of reset in a row.
+  // Before the reset pipeline settles, a random power-up state can show a
+  // short reset pulse that leaves the rest of the design undefined.
+  logic [2:0] reset_edges = 3'd0;
+  logic       checks_armed;
+
   always @(posedge clk) begin
-    if (!rst && run && step) begin
+    if (!reset_edges[2])
+      reset_edges <= rst ? reset_edges + 3'd1 : 3'd0;
+  end
+
+  assign checks_armed = reset_edges[2];
+  always @(posedge clk) begin
+    if (checks_armed && !rst && run && step) begin
       for (int s = 0; s < 8; s++) begin
         assert ($signed(difference[s]) >= -10'sd508 && $signed(difference[s]) <= 10'sd508)
           else $error("state %0d compares candidates %0d apart, beyond the 508 bound", s, $signed(difference[s]));

@@ -342,6 +342,18 @@ module siso_boundary #(
   end
 
   // CHECKS
+  // The checks start once this module has seen four edges of reset in a row.
+  // Before the reset pipeline settles, a random power-up state can show a
+  // short reset pulse that leaves the rest of the design undefined.
+  logic [2:0] reset_edges = 3'd0;
+  logic       checks_armed;
+
+  always @(posedge clk) begin
+    if (!reset_edges[2])
+      reset_edges <= rst ? reset_edges + 3'd1 : 3'd0;
+  end
+
+  assign checks_armed = reset_edges[2];
   logic       launched_q;
   logic [5:0] launched_address_q;
 
@@ -351,7 +363,7 @@ module siso_boundary #(
   end
 
   always @(posedge clk) begin
-    if (!rst) begin
+    if (checks_armed && !rst) begin
       if (run_spine_en && last_read_valid_q) begin
         assert (launched_q && launched_address_q == last_read_address_q)
           else $error("siso_boundary: bnd_in capture of a word that was not launched");

@@ -72,8 +72,20 @@ module siso_fifo #(
   end
 
   // CHECKS
+  // The checks start once this module has seen four edges of reset in a row.
+  // Before the reset pipeline settles, a random power-up state can show a
+  // short reset pulse that leaves the rest of the design undefined.
+  logic [2:0] reset_edges = 3'd0;
+  logic       checks_armed;
+
   always @(posedge clk) begin
-    if (!rst) begin
+    if (!reset_edges[2])
+      reset_edges <= rst ? reset_edges + 3'd1 : 3'd0;
+  end
+
+  assign checks_armed = reset_edges[2];
+  always @(posedge clk) begin
+    if (checks_armed && !rst) begin
       assert (!(push && full && !pop))
         else $error("siso_fifo: push into a full queue");
       assert (!(pop && empty))

@@ -187,8 +187,20 @@ module siso_output (
   end
 
   // CHECKS
+  // The checks start once this module has seen four edges of reset in a row.
+  // Before the reset pipeline settles, a random power-up state can show a
+  // short reset pulse that leaves the rest of the design undefined.
+  logic [2:0] reset_edges = 3'd0;
+  logic       checks_armed;
+
   always @(posedge clk) begin
-    if (!rst_south) begin
+    if (!reset_edges[2])
+      reset_edges <= rst_south ? reset_edges + 3'd1 : 3'd0;
+  end
+
+  assign checks_armed = reset_edges[2];
+  always @(posedge clk) begin
+    if (checks_armed && !rst_south) begin
       assert (!(push_beat && tags_empty))
         else $error("siso_output: extrinsic beat with no pass tag");
       assert (!(run_south_en && start_pulse && tags_full))

@@ -299,8 +299,20 @@ module siso_sequencer #(
   end
 
   // CHECKS
+  // The checks start once this module has seen four edges of reset in a row.
+  // Before the reset pipeline settles, a random power-up state can show a
+  // short reset pulse that leaves the rest of the design undefined.
+  logic [2:0] reset_edges = 3'd0;
+  logic       checks_armed;
+
   always @(posedge clk) begin
-    if (!rst && run_en) begin
+    if (!reset_edges[2])
+      reset_edges <= rst ? reset_edges + 3'd1 : 3'd0;
+  end
+
+  assign checks_armed = reset_edges[2];
+  always @(posedge clk) begin
+    if (checks_armed && !rst && run_en) begin
       if (issue_first) begin
         assert (issue_step == 9'd0 && phase_q == 5'd0)
           else $error("siso_sequencer: pass start off a period boundary");

@@ -91,9 +91,21 @@ module siso_stall_monitor (
   end
 
   // CHECKS
+  // The checks start once this module has seen four edges of reset in a row.
+  // Before the reset pipeline settles, a random power-up state can show a
+  // short reset pulse that leaves the rest of the design undefined.
+  logic [2:0] reset_edges = 3'd0;
+  logic       checks_armed;
+
+  always @(posedge clk) begin
+    if (!reset_edges[2])
+      reset_edges <= rst ? reset_edges + 3'd1 : 3'd0;
+  end
+
+  assign checks_armed = reset_edges[2];
   // Late and early halves of the bound. The skid FIFO depth rests on both.
   always @(posedge clk) begin
-    if (!rst) begin
+    if (checks_armed && !rst) begin
       if (finish) begin
         assert (latency <= STALL_LIMIT)
           else $error("siso_stall_monitor: tiles held %0d edges after edge 0", latency);

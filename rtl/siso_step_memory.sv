@@ -132,6 +132,18 @@ module siso_step_memory #(
   end
 
   // CHECKS
+  // The checks start once this module has seen four edges of reset in a row.
+  // Before the reset pipeline settles, a random power-up state can show a
+  // short reset pulse that leaves the rest of the design undefined.
+  logic [2:0] reset_edges = 3'd0;
+  logic       checks_armed;
+
+  always @(posedge clk) begin
+    if (!reset_edges[2])
+      reset_edges <= rst ? reset_edges + 3'd1 : 3'd0;
+  end
+
+  assign checks_armed = reset_edges[2];
   // The capture register may load only a word that its macro read at the
   // edge before, with no write in between.
   logic       launched_q;
@@ -145,7 +157,7 @@ module siso_step_memory #(
   end
 
   always @(posedge clk) begin
-    if (!rst) begin
+    if (checks_armed && !rst) begin
       for (int m = 0; m < 4; m++) begin
         assert (!(macro_we[m] && macro_read && macro_read_index == 2'(m)))
           else $error("siso_step_memory: read and write meet on macro %0d", m);

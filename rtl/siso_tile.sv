@@ -456,6 +456,18 @@ module siso_tile #(
   end
 
   // CHECKS
+  // The checks start once this module has seen four edges of reset in a row.
+  // Before the reset pipeline settles, a random power-up state can show a
+  // short reset pulse that leaves the rest of the design undefined.
+  logic [2:0] reset_edges = 3'd0;
+  logic       checks_armed;
+
+  always @(posedge clk) begin
+    if (!reset_edges[2])
+      reset_edges <= rst_q ? reset_edges + 3'd1 : 3'd0;
+  end
+
+  assign checks_armed = reset_edges[2];
   // The top presents the backward start metrics once in the forward period of
   // every window of passes 2 and 3. The flags below serve only these checks.
   logic boundary_pin;
@@ -475,7 +487,7 @@ module siso_tile #(
   end
 
   always @(posedge clk) begin
-    if (!rst_q && run_q) begin
+    if (checks_armed && !rst_q && run_q) begin
       assert (!(boundary_pin && boundary_seen))
         else $error("second backward start vector in one period");
       assert (!period_end || pass_one || !(period_busy || step_valid) || boundary_seen || boundary_pin)

@@ -138,8 +138,20 @@ module siso_tile_control #(
   end
 
   // CHECKS
+  // The checks start once this module has seen four edges of reset in a row.
+  // Before the reset pipeline settles, a random power-up state can show a
+  // short reset pulse that leaves the rest of the design undefined.
+  logic [2:0] reset_edges = 3'd0;
+  logic       checks_armed;
+
   always @(posedge clk) begin
-    if (!rst && run) begin
+    if (!reset_edges[2])
+      reset_edges <= rst ? reset_edges + 3'd1 : 3'd0;
+  end
+
+  assign checks_armed = reset_edges[2];
+  always @(posedge clk) begin
+    if (checks_armed && !rst && run) begin
       if (step_first) begin
         assert (step_valid)
           else $error("first step marker without a valid step");

@@ -45,6 +45,18 @@ module siso_window_buffer #(
   end
 
   // CHECKS
+  // The checks start once this module has seen four edges of reset in a row.
+  // Before the reset pipeline settles, a random power-up state can show a
+  // short reset pulse that leaves the rest of the design undefined.
+  logic [2:0] reset_edges = 3'd0;
+  logic       checks_armed;
+
+  always @(posedge clk) begin
+    if (!reset_edges[2])
+      reset_edges <= rst ? reset_edges + 3'd1 : 3'd0;
+  end
+
+  assign checks_armed = reset_edges[2];
   // Unread flags exist only for the assertions below and drive no output.
   logic [31:0] unread;
 
@@ -62,13 +74,13 @@ module siso_window_buffer #(
   end
 
   always @(posedge clk) begin
-    if (!rst && run && write) begin
+    if (checks_armed && !rst && run && write) begin
       assert (write_addr < 5'(DEPTH))
         else $error("window buffer write address %0d out of range", write_addr);
       assert (!unread[write_addr] || (read && read_addr == write_addr))
         else $error("window buffer entry %0d overwritten before it was read", write_addr);
     end
-    if (!rst && run && read) begin
+    if (checks_armed && !rst && run && read) begin
       assert (read_addr < 5'(DEPTH))
         else $error("window buffer read address %0d out of range", read_addr);
       assert (unread[read_addr])

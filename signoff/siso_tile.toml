@@ -52,3 +52,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched into four chains after the first global placement"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["stp_slot"]
+reason = "the tile's arithmetic does not depend on the slot; the pin stays because the tile port list carries the pass's slot with its other markers, and the top drives it"

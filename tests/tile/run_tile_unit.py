@@ -12,7 +12,7 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 import siso_model as model
 import gen_cases as cases
 
-TILE_SOURCES = ["siso_clock_gate", "siso_window_buffer", "siso_acs", "siso_bmu", "siso_extrinsic",
+TILE_SOURCES = ["siso_pkg", "siso_clock_gate", "siso_window_buffer", "siso_acs", "siso_bmu", "siso_extrinsic",
                 "siso_llr_reverse", "siso_tile_control", "siso_tile"]
 BENCH = os.path.join(ROOT, "tests", "tile", "siso_tile_unit_tb.sv")
 CELLS = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "verilog",
