@@ -48,6 +48,23 @@ $(BUILD)/%/floorplan.odb: $(BUILD)/%/floorplan.stamp
 $(BUILD)/%/place.odb: $(BUILD)/%/place.stamp
 	$(call layout_stage,$*,place)
 
+$(BUILD)/%/cts.odb: $(BUILD)/%/cts.stamp
+	$(call layout_stage,$*,cts)
+
+$(BUILD)/%/route.odb: $(BUILD)/%/route.stamp
+	$(call layout_stage,$*,route)
+
+$(BUILD)/%/final.def: $(BUILD)/%/finish.stamp
+	$(call layout_stage,$*,finish)
+
+# TIMING VIEWS
+# A session for each corner, with that corner's libraries alone.
+$(BUILD)/siso_tile/siso_tile_%.lib: $(BUILD)/siso_tile/views.stamp
+	@echo "$(PNR) flow/siso_tile/views.tcl ($*) > $(BUILD)/siso_tile/views_$*.log"
+	@VIEW_CORNER=$* $(call level_environment,siso_tile) $(PNR) -exit flow/siso_tile/views.tcl \
+	    > $(BUILD)/siso_tile/views_$*.log 2>&1 || { tail -20 $(BUILD)/siso_tile/views_$*.log; exit 1; }
+	@cat $(BUILD)/siso_tile/reports/views_summary_$*.rpt
+
 # EQUIVALENCE
 # The placed netlist, with its scan chains, against the RTL. scan_en is held
 # low, and the scan outputs, which the chains drive now, are taken off both
