@@ -4,7 +4,7 @@ BUILD ?= build
 .DELETE_ON_ERROR:
 .SECONDARY:
 .SECONDEXPANSION:
-.PHONY: all synth-tile floorplan-tile place-tile equiv-tile synth-top clean FORCE
+.PHONY: all synth-tile floorplan-tile place-tile cts-tile route-tile finish-tile equiv-tile synth-top clean FORCE
 
 all: place-tile equiv-tile synth-top
 
@@ -19,6 +19,9 @@ LIB_FILES = $(foreach vt,$(VT),\
     $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
     $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
     $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+# Hold is repaired at FF from the clock tree on, and the views cover TT too.
+TYPICAL_LIB_FILES = $(subst _SS_,_TT_,$(LIB_FILES))
+FAST_LIB_FILES = $(subst _SS_,_FF_,$(LIB_FILES))
 LEF_FILES = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
     $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 # Small drive strengths crowd the pins, DFFHQx4 has no scan twin, and the
@@ -34,6 +37,11 @@ siso_tile_SDC = constraints/siso_tile_func.sdc
 siso_tile_CLOCKS = clk
 siso_tile_FLOORPLAN_TCL = $(addprefix flow/siso_tile/,settings.tcl setup.tcl floorplan.tcl pdn.tcl pins.tcl)
 siso_tile_PLACE_TCL = $(addprefix flow/siso_tile/,settings.tcl setup.tcl place.tcl)
+siso_tile_CTS_TCL = $(addprefix flow/siso_tile/,settings.tcl corners.tcl cts.tcl)
+siso_tile_ROUTE_TCL = $(addprefix flow/siso_tile/,settings.tcl corners.tcl route.tcl)
+siso_tile_FINISH_TCL = $(addprefix flow/siso_tile/,settings.tcl corners.tcl finish.tcl abstract.tcl check_abstract.tcl)
+siso_tile_VIEWS_TCL = $(addprefix flow/siso_tile/,settings.tcl corners.tcl views.tcl)
+siso_tile_VIEWS = $(addprefix $(BUILD)/siso_tile/siso_tile,.lef .gds .spef _slow.lib _typical.lib _fast.lib)
 
 siso_top_RTL = $(RTL_FILES)
 siso_top_SDC = constraints/siso_top_func.sdc
@@ -43,6 +51,9 @@ siso_top_MACRO_LIBS = $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_64x256.l
 synth-tile: $(BUILD)/siso_tile/synth/netlist.v
 floorplan-tile: $(BUILD)/siso_tile/floorplan.odb
 place-tile: $(BUILD)/siso_tile/place.odb $(BUILD)/siso_tile/place.png
+cts-tile: $(BUILD)/siso_tile/cts.odb
+route-tile: $(BUILD)/siso_tile/route.odb
+finish-tile: $(BUILD)/siso_tile/final.gds $(BUILD)/siso_tile/final.v $(BUILD)/siso_tile/final.png $(siso_tile_VIEWS)
 equiv-tile: $(BUILD)/siso_tile/equiv/equivalent
 synth-top: $(BUILD)/siso_top/synth/netlist.v
 
@@ -54,6 +65,7 @@ include tools/tools.mk
 level_environment = DESIGN=$(1) RESULTS_DIR=$(BUILD)/$(1) REPORTS_DIR=$(BUILD)/$(1)/reports \
     NETLIST=$(BUILD)/$(1)/synth/netlist.v SDC_FILE=$($(1)_SDC) THREADS=$(THREADS) \
     PLATFORM_DIR=$(PLATFORM_DIR) LIB_FILES='$(LIB_FILES)' LEF_FILES='$(LEF_FILES)' \
+    TYPICAL_LIB_FILES='$(TYPICAL_LIB_FILES)' FAST_LIB_FILES='$(FAST_LIB_FILES)' \
     DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
 # CONTENT STAMPS
@@ -76,6 +88,21 @@ $(BUILD)/%/place.stamp: $(BUILD)/%/floorplan.odb $$($$*_PLACE_TCL) $$($$*_SDC) $
 
 $(BUILD)/%/place.v: $(BUILD)/%/place.odb ;
 
+$(BUILD)/%/cts.stamp: $(BUILD)/%/place.odb $$($$*_CTS_TCL) $$($$*_SDC) $(LAYOUT_INPUTS) FORCE
+	$(call content_stamp,$(LAYOUT_SETTINGS) $(FAST_LIB_FILES))
+
+$(BUILD)/%/route.stamp: $(BUILD)/%/cts.odb $$($$*_ROUTE_TCL) $$($$*_SDC) $(LAYOUT_INPUTS) FORCE
+	$(call content_stamp,$(LAYOUT_SETTINGS) $(FAST_LIB_FILES))
+
+$(BUILD)/%/finish.stamp: $(BUILD)/%/route.odb $$($$*_FINISH_TCL) $(LAYOUT_INPUTS) FORCE
+	$(call content_stamp,$(LAYOUT_SETTINGS))
+
+$(BUILD)/%/views.stamp: $(BUILD)/%/final.def $$($$*_VIEWS_TCL) $$($$*_SDC) $(LAYOUT_INPUTS) FORCE
+	$(call content_stamp,$(LAYOUT_SETTINGS) $(TYPICAL_LIB_FILES) $(FAST_LIB_FILES))
+
+$(BUILD)/%/final.v: $(BUILD)/%/final.def ;
+$(BUILD)/siso_tile/siso_tile.lef $(BUILD)/siso_tile/siso_tile.spef: $(BUILD)/siso_tile/final.def ;
+
 $(BUILD)/%/equiv.stamp: $(BUILD)/%/place.v $$($$*_RTL) $(SYNTH_INPUTS) FORCE
 	$(call content_stamp,$($*_PARAMS) $($*_CLOCKS) $(SYNTH_SETTINGS))
 
@@ -90,5 +117,32 @@ $(BUILD)/%/place.png: $(BUILD)/%/picture.stamp
 	    openroad -no_init -exit flow/$*/picture.tcl > $(BUILD)/$*/picture.log 2>&1 \
 	    || { tail -20 $(BUILD)/$*/picture.log; exit 1; }
 
+$(BUILD)/%/final_picture.stamp: $(BUILD)/%/final.def flow/$$*/picture.tcl FORCE
+	$(call content_stamp,$(LEF_FILES))
+
+$(BUILD)/%/final.png: $(BUILD)/%/final_picture.stamp
+	QT_QPA_PLATFORM=offscreen LEF_FILES='$(LEF_FILES)' PICTURE_DEF=$(BUILD)/$*/final.def PICTURE=$@ \
+	    openroad -no_init -exit flow/$*/picture.tcl > $(BUILD)/$*/final_picture.log 2>&1 \
+	    || { tail -20 $(BUILD)/$*/final_picture.log; exit 1; }
+
+# GDS
+# KLayout merges the routed DEF with the cells' own GDS, under the platform's
+# layer map, and keeps each cell as an instance.
+GDS_FILES = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(BUILD)/%/gds.stamp: $(BUILD)/%/final.def flow/$$*/stream.py FORCE
+	$(call content_stamp,$(LEF_FILES) $(GDS_FILES))
+
+$(BUILD)/%/final.gds: $(BUILD)/%/gds.stamp
+	klayout -zz -r flow/$*/stream.py -rd def_file=$(BUILD)/$*/final.def -rd out_file=$@ \
+	    -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files='$(LEF_FILES)' \
+	    -rd cell_files='$(GDS_FILES)' > $(BUILD)/$*/stream.log 2>&1 \
+	    || { rm -f $@; tail -20 $(BUILD)/$*/stream.log; exit 1; }
+	@grep "^stream:" $(BUILD)/$*/stream.log
+
+$(BUILD)/siso_tile/siso_tile.gds: $(BUILD)/siso_tile/final.gds
+	cp $< $@
+
 clean:
 	rm -rf $(BUILD)/siso_tile $(BUILD)/siso_top
+-include signoff.mk

@@ -31,15 +31,17 @@ proc port_bits {bus} {
 }
 
 # PIN ORDER
-# West to east: step stream, carrier table, boundary metrics, extrinsic LLR
-# and scan. The clock goes to the middle of the edge.
-set ordered {rst run stp_valid stp_first stp_pass1 stp_slot}
+# West to east: scan, step stream, carrier table, boundary metrics and
+# extrinsic LLR. The clock goes to the middle of the edge. The scan pins sit
+# at the west end, nearest the top's scan ports on its west edge, because the
+# top's scan paths from the far tiles are the tight ones.
+set ordered [list scan_en {*}[port_bits scan_in] {*}[port_bits scan_out]]
+lappend ordered rst run stp_valid stp_first stp_pass1 stp_slot
 lappend ordered {*}[port_bits stp_scale] {*}[port_bits stp_sample] {*}[port_bits stp_apriori]
 lappend ordered {*}[port_bits bc_table]
 lappend ordered bnd_in_valid {*}[port_bits bnd_in] {*}[port_bits bnd_out] bnd_out_valid
 lappend ordered {*}[port_bits fbd_in] {*}[port_bits fbd_out] fbd_out_valid
 lappend ordered llr_valid {*}[port_bits llr_data]
-lappend ordered scan_en {*}[port_bits scan_in] {*}[port_bits scan_out]
 
 foreach name $all_ports {
     if {$name ni $ordered && $name ne "clk"} { error "pins.tcl: port $name has no place in the pin order" }

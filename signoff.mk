@@ -1,0 +1,37 @@
+# SIGN-OFF
+# Rebuilds both levels to GDS, runs the sign-off command on the tile and then
+# on the top, and the project's own checks. A level's run holds its memory,
+# so the two runs never overlap.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_DIR = $(BUILD)/signoff
+
+.PHONY: signoff signoff-tile signoff-top signoff-checks
+
+signoff: signoff-top signoff-checks
+
+signoff-tile: finish-tile
+	signoff run signoff/siso_tile.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/siso_tile
+
+signoff-top: signoff-tile finish-top
+	signoff run signoff/siso_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/siso_top
+
+# Every project check runs even when one before it fails, and the target
+# fails if any did.
+SIGNOFF_CHECKS = flat-timing scan-sim reset-sim target-checks
+
+signoff-checks: signoff-top
+	@failed=0; \
+	for check in $(SIGNOFF_CHECKS); do \
+	    if $(MAKE) --no-print-directory $$check; then echo "PASS  $$check"; \
+	    else echo "FAIL  $$check"; failed=$$((failed + 1)); fi; \
+	done; \
+	[ $$failed -eq 0 ]
+
+# PROJECT TARGETS ON THE FINAL LAYOUTS
+.PHONY: target-checks
+
+target-checks:
+	python3 scripts/check_floorplan.py --level siso_tile --def $(BUILD)/siso_tile/final.def --settings flow/siso_tile/settings.tcl
+	python3 scripts/check_floorplan.py --level siso_top --def $(BUILD)/siso_top/final.def --settings flow/siso_top/settings.tcl \
+	    --lef $(TILE_LEF)
+	python3 scripts/check_vt_share.py --tile $(BUILD)/siso_tile/final.v --top $(BUILD)/siso_top/final.v
