@@ -146,3 +146,4 @@ $(BUILD)/siso_tile/siso_tile.gds: $(BUILD)/siso_tile/final.gds
 clean:
 	rm -rf $(BUILD)/siso_tile $(BUILD)/siso_top
 -include signoff.mk
+-include scan.mk reset.mk

@@ -81,6 +81,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan, and the top's own chains 32 to 39 are stitched after the first global placement"
 
+# COVERAGE
+[[coverage.exclude]]
+module = "siso_stall_monitor"
+text = ["if (overflow) begin", "if (pending_q == 2'd0) begin", "if (pending_q == 2'd1) begin"]
+reason = "The stall chain brings every fall of ext_ready_q to the tile pins exactly two edges later, and two falls are at least two edges apart, so a stall has always finished by the edge at which the next one falls. The monitor never holds two stalls, which leaves the overflow and the arms for a second pending stall unreached. Its assertions report them if a faulty chain ever reached them."
+
+[[coverage.exclude]]
+module = "siso_sequencer"
+text = ["default: begin"]
+reason = "Slot states are only ever given the codes 0 to 4, so the arm that returns codes 5 to 7 to EMPTY is never entered."
+
 # POWER
 [power]
 macro_mw = { fakeram_256x64 = 1.5, fakeram7_64x256 = 2.5 }
