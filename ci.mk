@@ -3,7 +3,7 @@ THREADS ?= 4
 BUILD ?= build
 CI_DIR = $(BUILD)/ci
 CI_STEPS = signoff-tile signoff-top place-tile equivalence-tile early-tile synth-top early-top \
-    floorplan-tile floorplan-top slvt-share target-checks
+    floorplan-tile abstract-tile floorplan-top slvt-share target-checks
 SIGNOFF_SOURCE_CHECKS = lock,design,bench,mutants
 TILE_PLACED = $(BUILD)/siso_tile/place.def
 TOP_SYNTH = $(BUILD)/siso_top/synth/netlist.v
@@ -63,12 +63,21 @@ ci-floorplan-tile: ci-place-tile
 	python3 scripts/check_floorplan.py --level siso_tile --def $(TILE_PLACED) --settings flow/siso_tile/settings.tcl
 	$(ci_passed)
 
-# The top is checked once its grid is in, before any register is placed, so
-# halos and its own scan chains are left to the placed database.
-ci-floorplan-top: ci-place-tile
-	timeout 1800 $(MAKE) --no-print-directory floorplan-top THREADS=$(THREADS)
+# The early abstract also stops on an illegal cell or a loose supply pin in
+# the placed tile, which placement lets pass.
+ci-abstract-tile: ci-place-tile
+	timeout 600 $(MAKE) --no-print-directory abstract-early-tile THREADS=$(THREADS)
+	$(ci_passed)
+
+# The top's floorplan takes the early abstract, since the routed views come
+# only from a full tile run. That abstract has no GDS, SPEF or other corners,
+# so the check for them is skipped with -o. The floorplan is judged once its
+# grid is in, so halos and the top's own scan chains are left to placement.
+ci-floorplan-top: ci-abstract-tile ci-synth-top
+	timeout 1800 $(MAKE) --no-print-directory -o tile-views floorplan-top THREADS=$(THREADS) \
+	    TILE_LEF=$(EARLY_TILE_LEF) TILE_LIB=$(EARLY_TILE_LIB)
 	python3 scripts/check_floorplan.py --level siso_top --def $(TOP_FLOORPLAN) --settings flow/siso_top/settings.tcl \
-	    --lef $(TILE_LEF) --rules pin_sides,pin_order,tile_rows,channels,sram_pairs,routing_layers
+	    --lef $(EARLY_TILE_LEF) --rules pin_sides,pin_order,tile_rows,channels,sram_pairs,routing_layers
 	$(ci_passed)
 
 ci-slvt-share: ci-place-tile ci-synth-top
@@ -77,6 +86,21 @@ ci-slvt-share: ci-place-tile ci-synth-top
 
 ci-target-checks: check-targets-bad
 	$(ci_passed)
+
+# EARLY TILE ABSTRACT
+EARLY_TILE_DIR = $(BUILD)/siso_tile/early
+EARLY_TILE_LEF = $(EARLY_TILE_DIR)/siso_tile.lef
+EARLY_TILE_LIB = $(EARLY_TILE_DIR)/siso_tile_slow.lib
+EARLY_TILE_TCL = $(addprefix flow/siso_tile/,settings.tcl setup.tcl abstract_early.tcl abstract.tcl check_abstract.tcl)
+
+.PHONY: abstract-early-tile
+abstract-early-tile: $(EARLY_TILE_LEF) $(EARLY_TILE_LIB)
+
+$(EARLY_TILE_DIR)/abstract.stamp: $(BUILD)/siso_tile/place.odb $(EARLY_TILE_TCL) $(siso_tile_SDC) $(LAYOUT_INPUTS) FORCE
+	$(call content_stamp,$(LAYOUT_SETTINGS))
+
+$(EARLY_TILE_LEF) $(EARLY_TILE_LIB) &: $(EARLY_TILE_DIR)/abstract.stamp
+	$(call layout_stage,siso_tile,abstract_early)
 
 # CHECKS ON KNOWN LAYOUTS
 # Each rule of the target checks must pass on the fault-free case and fail on
