@@ -13,10 +13,13 @@ global_placement -timing_driven -density $PLACE_DENSITY
 # SCAN CHAINS
 source [file dirname [info script]]/scan.tcl
 
-# REPAIR
-# scan_en is freed from its case value for the repair, so that its thousands
-# of loads get a buffer tree. The functional value returns for the reports.
+# PORT BUFFERS AND REPAIR
+# Every port that switches gets a buffer of its own, so that no port meets
+# logic directly. scan_en is freed from its case value for this and for the
+# repair, so that it gets its buffer and its thousands of loads a buffer
+# tree. The functional value returns for the reports.
 unset_case_analysis [get_ports scan_en]
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 set_case_analysis 0 [get_ports scan_en]

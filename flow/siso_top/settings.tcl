@@ -11,6 +11,7 @@ set PLACE_DENSITY 0.6
 # ROUTING
 set MIN_ROUTING_LAYER M2
 set MAX_ROUTING_LAYER M7
+set MIN_CLK_ROUTING_LAYER M4
 
 # POWER
 # Static drop budget of the top grid, and the power that the IR analysis
