@@ -35,3 +35,14 @@ target-checks:
 	python3 scripts/check_floorplan.py --level siso_top --def $(BUILD)/siso_top/final.def --settings flow/siso_top/settings.tcl \
 	    --lef $(TILE_LEF)
 	python3 scripts/check_vt_share.py --tile $(BUILD)/siso_tile/final.v --top $(BUILD)/siso_top/final.v
+
+# PICTURES FOR THE DOCUMENTS
+.PHONY: pictures
+
+pictures: $(BUILD)/siso_tile/final.def $(BUILD)/siso_top/final.def
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen LEF_FILES='$(LEF_FILES)' PICTURE_DEF=$(BUILD)/siso_tile/final.def \
+	    PICTURE=doc/images/siso_tile.png PICTURE_WIDTH=700 openroad -no_init -exit flow/siso_tile/picture.tcl > $(BUILD)/pictures_tile.log 2>&1
+	QT_QPA_PLATFORM=offscreen LEF_FILES='$(LEF_FILES)' MACRO_LEF_FILES='$(siso_top_MACRO_LEFS)' \
+	    PICTURE_DEF=$(BUILD)/siso_top/final.def PICTURE=doc/images/siso_top.png PICTURE_WIDTH=900 \
+	    openroad -no_init -exit flow/siso_top/picture.tcl > $(BUILD)/pictures_top.log 2>&1

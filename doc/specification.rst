@@ -517,10 +517,14 @@ without ``ce_in``.
 Window length
 -------------
 
-``WINDOW`` is set after the first synthesis, within 16 to 24, to come nearest
-25,000 placed cells a tile. Throughput holds over that range, and the latency
-grows with W. The chosen value and the counts behind it are recorded in
-``runs/``.
+``WINDOW`` is 16, set in ``siso_pkg``. The first synthesis placed 17,565
+cells a tile at W = 16 and 18,680 at W = 24, both far below the estimate of
+25,000, so the estimate barely separates the accepted range. Every W above 16
+needs more than four scan chains of about 1,000 flops (90 flops for each step
+of W), and a larger W lowers the sustained throughput (7.53, 7.46 and 7.40
+steps per cycle at W = 16, 20 and 24) and lengthens the latency. The tile is
+smaller than estimated because most of its flops are the window buffer, which
+needs little logic. The bench passes at W = 16, 20 and 24.
 
 Clocks and test
 ---------------
@@ -541,9 +545,9 @@ Clocks and test
 Floorplan
 ---------
 
-The block outline is a rectangle of about 382 x 238 um (1.6:1), with the long
-edge south. It is refined after the first synthesis and fixed at RTL freeze
-from the measured tile area at 58% utilization.
+The block outline is a rectangle of 387.990 x 240.840 um (1.61:1), with the
+long edge south. It was fixed at RTL freeze from the routed tile, whose outline
+is 85.536 x 59.400 um at 58% utilization of the placed cells.
 
 .. list-table::
    :header-rows: 1

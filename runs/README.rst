@@ -1,0 +1,100 @@
+Runs
+====
+
+One row for each run that decided something. Slack is the worst at SS for
+setup and at FF for hold, in ps. Records of the deciding runs stand beside
+this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - first synthesis, W = 16
+     - tile
+     - placement, ideal clocks
+     - +32.0
+     - 0
+     - +9.2
+     -
+     -
+     - 2,557 (synthesis)
+     - ``first-synthesis.rst``
+   * - first synthesis, W = 24
+     - tile
+     - placement, ideal clocks
+     - +21.1
+     - 0
+     - +8.8
+     -
+     -
+     - 2,828 (synthesis)
+     - ``first-synthesis.rst``
+   * - top on a tile stand-in
+     - top
+     - placement, ideal clocks
+     - +11.1
+     - 0
+     -
+     -
+     -
+     -
+     - ``../flow/siso_top/README.rst``
+   * - tile back end
+     - tile
+     - route
+     - +28.3
+     - 0
+     - +8.8
+     - 0
+     - 0 router markers
+     - 3,121
+     - ``../flow/siso_tile/back_end.rst``
+   * - tile sign-off, commit 6ea33ec
+     - tile
+     - sign-off, PASS
+     - +36.1
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 3,121
+     - ``tile-signoff.rst``
+   * - top, first routed sign-off
+     - top
+     - sign-off, FAIL
+     - +80.9
+     - 0
+     - +9.0
+     - 0
+     - 7,774 end-of-line markers at the tile edges, 2 M5 spacing
+     - 4,547
+     - ``top-signoff.rst``
+   * - top, tile edge shapes and port buffers
+     - top
+     - route
+     - +89.9
+     - 0
+     - +10.3
+     - 0
+     - 0 router markers
+     - 4,774
+     - ``top-signoff.rst``
+   * - flat timing, both levels
+     - tile and top
+     - routed netlists and parasitics
+     - +28.3
+     - 0
+     - +8.8
+     -
+     -
+     -
+     - ``top-signoff.rst``
