@@ -26,7 +26,7 @@ siso_top_PDN_TCL = $(siso_top_STAGE_TCL) flow/siso_top/pdn.tcl
 siso_top_PLACE_TCL = $(siso_top_STAGE_TCL) flow/siso_top/place.tcl flow/siso_top/scan.tcl
 siso_top_CTS_TCL = $(siso_top_CORNER_TCL) flow/siso_top/cts.tcl
 siso_top_ROUTE_TCL = $(siso_top_CORNER_TCL) flow/siso_top/route.tcl
-siso_top_FINISH_TCL = $(siso_top_CORNER_TCL) flow/siso_top/finish.tcl
+siso_top_FINISH_TCL = $(siso_top_CORNER_TCL) $(addprefix flow/siso_top/,finish.tcl abstract.tcl check_abstract.tcl)
 siso_top_VIEWS_TCL = $(siso_top_CORNER_TCL) flow/siso_top/views.tcl
 siso_top_VIEWS = $(addprefix $(TOP_DIR)/siso_top,.lef .spef _slow.lib _typical.lib _fast.lib)
 
