@@ -65,6 +65,31 @@ at 33.4 ps (SS) and 23.5 ps (FF). The stall path closes with 311 ps or more at
 every stage at SS, and the table broadcast into every tile with 499 ps or more,
 with no multicycle or false path. Shift mode has 4.5 ns of setup.
 
+Surviving mutants
+-----------------
+
+The bars are met at both levels, and each survivor was examined for a test
+that the ports could fail on:
+
+- top #1, bit 1 of ``backward_length - 1`` stuck at 1 in the tile control: at
+  W = 16 every window length is 16 or 0, for which that bit is 1 anyway;
+- top #97, ``product_valid`` of a forward branch-metric unit leaving reset at
+  1: the stray step is overwritten, because no pass starts within 512 cycles
+  of reset;
+- tile #104, ``run_q`` stuck at 1 in the ``bnd_in`` register's enable: the top
+  holds ``bnd_in`` through a stall, so reloading it changes nothing;
+- tile #107, ``period_end`` stuck at 1 for ``backward_pass1``: the flag is read
+  only at the first step of a backward window, where both values agree.
+
+Clean rebuild
+-------------
+
+``make signoff`` in a clean checkout rebuilt both levels to GDS and gave
+SIGNOFF PASS at siso_tile (27 passed) and siso_top (30 passed, record within
+its 2%), and flat timing, scan shift and reset simulations passed. Its target
+checks failed only on the tile's routed utilization (61.9%, listed in
+``signoff/pending``).
+
 Not judged
 ----------
 
