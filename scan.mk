@@ -28,11 +28,11 @@ define scan_run
 endef
 
 scan-sim-tile:
-	$(call scan_run,siso_tile,siso_tile,0:3,--clock clk,$(SCAN_TILE_NETLIST))
+	$(call scan_run,siso_tile,siso_tile,0:4,--clock clk,$(SCAN_TILE_NETLIST))
 	python3 scripts/scan_chains.py judge --out $(SCAN_DIR)/siso_tile $(SCAN_DIR)/siso_tile/sim.log
 
 scan-sim-top:
-	$(call scan_run,siso_top,siso_top,0:39,--clock clk --clock hclk,$(SCAN_TOP_NETLIST) $(SCAN_TILE_NETLIST))
+	$(call scan_run,siso_top,siso_top,0:47,--clock clk --clock hclk,$(SCAN_TOP_NETLIST) $(SCAN_TILE_NETLIST))
 	python3 scripts/scan_chains.py judge --out $(SCAN_DIR)/siso_top $(SCAN_DIR)/siso_top/sim.log
 
 # The check is shown to fail on a copy of the tile netlist in which the middle
@@ -40,7 +40,7 @@ scan-sim-top:
 scan-sim-broken: scan-sim-tile
 	python3 scripts/scan_chains.py break --chains-json $(SCAN_DIR)/siso_tile/chains.json --chain 1 \
 	    $(SCAN_TILE_NETLIST) $(SCAN_DIR)/broken.v
-	$(call scan_run,broken,siso_tile,0:3,--clock clk,$(SCAN_DIR)/broken.v)
+	$(call scan_run,broken,siso_tile,0:4,--clock clk,$(SCAN_DIR)/broken.v)
 	@if python3 scripts/scan_chains.py judge --out $(SCAN_DIR)/broken $(SCAN_DIR)/broken/sim.log; then \
 	    echo "scan-sim-broken: the broken chain passed"; exit 1; \
 	else \

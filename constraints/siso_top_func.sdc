@@ -52,11 +52,11 @@ set_max_delay 1176 -ignore_clock_latency -from [get_ports rst_n]
 # No hold or removal relation exists to an asynchronous assertion.
 set_false_path -hold -from [get_ports rst_n]
 
-# Scan chains 0 to 38
+# Scan chains 0 to 46
 # The chains carry no functional data here. Their ports take the streaming
 # budgets, so that they stay constrained.
 set core_chains {}
-for {set chain 0} {$chain < 39} {incr chain} { lappend core_chains $chain }
+for {set chain 0} {$chain < 47} {incr chain} { lappend core_chains $chain }
 set core_scan_in [get_ports [lmap chain $core_chains {format {scan_in[%d]} $chain}]]
 set core_scan_out [get_ports [lmap chain $core_chains {format {scan_out[%d]} $chain}]]
 set_input_delay {*}$core -max 530 $core_scan_in
@@ -75,11 +75,11 @@ set ahb_outputs [get_ports {ahb_hreadyout ahb_hrdata* ahb_hresp}]
 set_output_delay {*}$fabric -max 1375 $ahb_outputs
 set_output_delay {*}$fabric -min 0 $ahb_outputs
 
-# Scan chain 39
-set_input_delay {*}$fabric -max 530 [get_ports {scan_in[39]}]
-set_input_delay {*}$fabric -min 0 [get_ports {scan_in[39]}]
-set_output_delay {*}$fabric -max 590 [get_ports {scan_out[39]}]
-set_output_delay {*}$fabric -min 0 [get_ports {scan_out[39]}]
+# Scan chain 47
+set_input_delay {*}$fabric -max 530 [get_ports {scan_in[47]}]
+set_input_delay {*}$fabric -min 0 [get_ports {scan_in[47]}]
+set_output_delay {*}$fabric -max 590 [get_ports {scan_out[47]}]
+set_output_delay {*}$fabric -min 0 [get_ports {scan_out[47]}]
 
 # CLOCK CROSSINGS
 # Tables and status cross as held data behind a four-phase handshake with

@@ -28,9 +28,9 @@ set core [at_mean_arrival clk]
 set input_budget 4000
 set output_budget 5000
 
-# Scan chains 0 to 38
+# Scan chains 0 to 46
 set core_chains {}
-for {set chain 0} {$chain < 39} {incr chain} { lappend core_chains $chain }
+for {set chain 0} {$chain < 47} {incr chain} { lappend core_chains $chain }
 set core_scan_in [get_ports [lmap chain $core_chains {format {scan_in[%d]} $chain}]]
 set core_scan_out [get_ports [lmap chain $core_chains {format {scan_out[%d]} $chain}]]
 set_input_delay {*}$core -max $input_budget $core_scan_in
@@ -57,11 +57,11 @@ set_false_path -hold -from [get_ports rst_n]
 # FABRIC CLOCK PORTS
 set fabric [at_mean_arrival hclk]
 
-# Scan chain 39
-set_input_delay {*}$fabric -max $input_budget [get_ports {scan_in[39]}]
-set_input_delay {*}$fabric -min 0 [get_ports {scan_in[39]}]
-set_output_delay {*}$fabric -max $output_budget [get_ports {scan_out[39]}]
-set_output_delay {*}$fabric -min 0 [get_ports {scan_out[39]}]
+# Scan chain 47
+set_input_delay {*}$fabric -max $input_budget [get_ports {scan_in[47]}]
+set_input_delay {*}$fabric -min 0 [get_ports {scan_in[47]}]
+set_output_delay {*}$fabric -max $output_budget [get_ports {scan_out[47]}]
+set_output_delay {*}$fabric -min 0 [get_ports {scan_out[47]}]
 
 # AHB-Lite and fabric reset
 set ahb_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready hresetn}]

@@ -1,6 +1,6 @@
 // Window length shared by the tiles and the top level.
 package siso_pkg;
 
-  localparam int WINDOW = 16;  // steps per window, 16 to 24
+  localparam int WINDOW = 24;  // steps per window, 16 to 24
 
 endpackage

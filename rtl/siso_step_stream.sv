@@ -30,7 +30,6 @@ module siso_step_stream (
   output wire  [3:0]         pair_valid,
   output wire  [3:0]         pair_first,
   output wire  [3:0]         pair_pass1,
-  output wire  [3:0]         pair_slot,
   output wire  [3:0][2:0]    pair_scale,
   output wire  [3:0][139:0]  pair_table,
   output wire  [7:0][7:0]    tile_sample,
@@ -91,7 +90,6 @@ module siso_step_stream (
     logic         valid_q;
     logic         first_q;
     logic         pass1_q;
-    logic         slot_q;
     logic [2:0]   scale_q;
     logic [139:0] table_q;
     logic [7:0]   lower_sample_q;
@@ -133,7 +131,6 @@ module siso_step_stream (
 
     always_ff @(posedge pass_clk) begin
       pass1_q <= capture_pass1;
-      slot_q <= capture_slot;
       scale_q <= launch_table[142:140];
       table_q <= launch_table[139:0];
     end
@@ -141,7 +138,6 @@ module siso_step_stream (
     assign pair_valid[p] = valid_q;
     assign pair_first[p] = first_q;
     assign pair_pass1[p] = pass1_q;
-    assign pair_slot[p] = slot_q;
     assign pair_scale[p] = scale_q;
     assign pair_table[p] = table_q;
     assign tile_sample[p] = lower_sample_q;

@@ -8,7 +8,6 @@ module siso_tile #(
   input  logic         stp_valid,
   input  logic         stp_first,
   input  logic         stp_pass1,
-  input  logic         stp_slot,
   input  logic [7:0]   stp_sample,
   input  logic [5:0]   stp_apriori,
   input  logic [2:0]   stp_scale,
@@ -23,12 +22,12 @@ module siso_tile #(
   output logic         llr_valid,
   output logic [5:0]   llr_data,
   input  logic         scan_en,
-  input  logic [3:0]   scan_in,
-  output logic [3:0]   scan_out
+  input  logic [4:0]   scan_in,
+  output logic [4:0]   scan_out
 );
 
   // Scan chains are stitched after placement.
-  assign scan_out = 4'd0;
+  assign scan_out = 5'd0;
 
   // PIN REGISTERS
   // run and rst are sampled at every edge. The other inputs are taken at
@@ -88,7 +87,6 @@ module siso_tile #(
 
   logic         pass_clk;
   logic         pass_one;
-  logic         pass_slot;
   logic [2:0]   pass_scale;
   logic [139:0] pass_table;
   logic [79:0]  forward_start;
@@ -102,7 +100,6 @@ module siso_tile #(
 
   always_ff @(posedge pass_clk) begin
     pass_one      <= stp_pass1;
-    pass_slot     <= stp_slot;
     pass_scale    <= stp_scale;
     pass_table    <= bc_table;
     forward_start <= fbd_in;

@@ -34,8 +34,8 @@ module siso_top #(
   output logic        ahb_hresp,
 
   input  logic        scan_en,
-  input  logic [39:0] scan_in,
-  output logic [39:0] scan_out
+  input  logic [47:0] scan_in,
+  output logic [47:0] scan_out
 );
 
   // RESET AND STALL
@@ -223,7 +223,6 @@ module siso_top #(
   wire  [3:0]       pair_valid;
   wire  [3:0]       pair_first;
   wire  [3:0]       pair_pass1;
-  wire  [3:0]       pair_slot;
   wire  [3:0][2:0]  pair_scale;
   wire  [3:0][139:0] pair_table;
   wire  [7:0][7:0]  tile_sample;
@@ -291,7 +290,6 @@ module siso_top #(
     .pair_valid    (pair_valid),
     .pair_first    (pair_first),
     .pair_pass1    (pair_pass1),
-    .pair_slot     (pair_slot),
     .pair_scale    (pair_scale),
     .pair_table    (pair_table),
     .tile_sample   (tile_sample),
@@ -367,7 +365,6 @@ module siso_top #(
     .stp_valid     (pair_valid[0]),
     .stp_first     (pair_first[0]),
     .stp_pass1     (pair_pass1[0]),
-    .stp_slot      (pair_slot[0]),
     .stp_sample    (tile_sample[0]),
     .stp_apriori   (tile_apriori[0]),
     .stp_scale     (pair_scale[0]),
@@ -382,8 +379,8 @@ module siso_top #(
     .llr_valid     (tile_llr_valid[0]),
     .llr_data      (tile_llr_data[0]),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[3:0]),
-    .scan_out      (scan_out[3:0])
+    .scan_in       (scan_in[4:0]),
+    .scan_out      (scan_out[4:0])
   );
 
   siso_tile u_tile1 (
@@ -393,7 +390,6 @@ module siso_top #(
     .stp_valid     (pair_valid[1]),
     .stp_first     (pair_first[1]),
     .stp_pass1     (pair_pass1[1]),
-    .stp_slot      (pair_slot[1]),
     .stp_sample    (tile_sample[1]),
     .stp_apriori   (tile_apriori[1]),
     .stp_scale     (pair_scale[1]),
@@ -408,8 +404,8 @@ module siso_top #(
     .llr_valid     (tile_llr_valid[1]),
     .llr_data      (tile_llr_data[1]),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[7:4]),
-    .scan_out      (scan_out[7:4])
+    .scan_in       (scan_in[9:5]),
+    .scan_out      (scan_out[9:5])
   );
 
   siso_tile u_tile2 (
@@ -419,7 +415,6 @@ module siso_top #(
     .stp_valid     (pair_valid[2]),
     .stp_first     (pair_first[2]),
     .stp_pass1     (pair_pass1[2]),
-    .stp_slot      (pair_slot[2]),
     .stp_sample    (tile_sample[2]),
     .stp_apriori   (tile_apriori[2]),
     .stp_scale     (pair_scale[2]),
@@ -434,8 +429,8 @@ module siso_top #(
     .llr_valid     (tile_llr_valid[2]),
     .llr_data      (tile_llr_data[2]),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[11:8]),
-    .scan_out      (scan_out[11:8])
+    .scan_in       (scan_in[14:10]),
+    .scan_out      (scan_out[14:10])
   );
 
   siso_tile u_tile3 (
@@ -445,7 +440,6 @@ module siso_top #(
     .stp_valid     (pair_valid[3]),
     .stp_first     (pair_first[3]),
     .stp_pass1     (pair_pass1[3]),
-    .stp_slot      (pair_slot[3]),
     .stp_sample    (tile_sample[3]),
     .stp_apriori   (tile_apriori[3]),
     .stp_scale     (pair_scale[3]),
@@ -460,8 +454,8 @@ module siso_top #(
     .llr_valid     (tile_llr_valid[3]),
     .llr_data      (tile_llr_data[3]),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[15:12]),
-    .scan_out      (scan_out[15:12])
+    .scan_in       (scan_in[19:15]),
+    .scan_out      (scan_out[19:15])
   );
 
   siso_tile u_tile4 (
@@ -471,7 +465,6 @@ module siso_top #(
     .stp_valid     (pair_valid[0]),
     .stp_first     (pair_first[0]),
     .stp_pass1     (pair_pass1[0]),
-    .stp_slot      (pair_slot[0]),
     .stp_sample    (tile_sample[4]),
     .stp_apriori   (tile_apriori[4]),
     .stp_scale     (pair_scale[0]),
@@ -486,8 +479,8 @@ module siso_top #(
     .llr_valid     (tile_llr_valid[4]),
     .llr_data      (tile_llr_data[4]),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[19:16]),
-    .scan_out      (scan_out[19:16])
+    .scan_in       (scan_in[24:20]),
+    .scan_out      (scan_out[24:20])
   );
 
   siso_tile u_tile5 (
@@ -497,7 +490,6 @@ module siso_top #(
     .stp_valid     (pair_valid[1]),
     .stp_first     (pair_first[1]),
     .stp_pass1     (pair_pass1[1]),
-    .stp_slot      (pair_slot[1]),
     .stp_sample    (tile_sample[5]),
     .stp_apriori   (tile_apriori[5]),
     .stp_scale     (pair_scale[1]),
@@ -512,8 +504,8 @@ module siso_top #(
     .llr_valid     (tile_llr_valid[5]),
     .llr_data      (tile_llr_data[5]),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[23:20]),
-    .scan_out      (scan_out[23:20])
+    .scan_in       (scan_in[29:25]),
+    .scan_out      (scan_out[29:25])
   );
 
   siso_tile u_tile6 (
@@ -523,7 +515,6 @@ module siso_top #(
     .stp_valid     (pair_valid[2]),
     .stp_first     (pair_first[2]),
     .stp_pass1     (pair_pass1[2]),
-    .stp_slot      (pair_slot[2]),
     .stp_sample    (tile_sample[6]),
     .stp_apriori   (tile_apriori[6]),
     .stp_scale     (pair_scale[2]),
@@ -538,8 +529,8 @@ module siso_top #(
     .llr_valid     (tile_llr_valid[6]),
     .llr_data      (tile_llr_data[6]),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[27:24]),
-    .scan_out      (scan_out[27:24])
+    .scan_in       (scan_in[34:30]),
+    .scan_out      (scan_out[34:30])
   );
 
   siso_tile u_tile7 (
@@ -549,7 +540,6 @@ module siso_top #(
     .stp_valid     (pair_valid[3]),
     .stp_first     (pair_first[3]),
     .stp_pass1     (pair_pass1[3]),
-    .stp_slot      (pair_slot[3]),
     .stp_sample    (tile_sample[7]),
     .stp_apriori   (tile_apriori[7]),
     .stp_scale     (pair_scale[3]),
@@ -564,13 +554,13 @@ module siso_top #(
     .llr_valid     (tile_llr_valid[7]),
     .llr_data      (tile_llr_data[7]),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[31:28]),
-    .scan_out      (scan_out[31:28])
+    .scan_in       (scan_in[39:35]),
+    .scan_out      (scan_out[39:35])
   );
 
   // SCAN
-  // Chains 32 to 39 belong to the top's own flops, which are stitched after
+  // Chains 40 to 47 belong to the top's own flops, which are stitched after
   // synthesis. Until then these outputs are tied low and the inputs unread.
-  assign scan_out[39:32] = 8'd0;
+  assign scan_out[47:40] = 8'd0;
 
 endmodule

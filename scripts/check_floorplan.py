@@ -11,8 +11,8 @@ from targets import Verdicts
 # TARGETS
 TILE_UTILIZATION_PCT = 58.0
 TILE_UTILIZATION_SPAN = 1.0
-TILE_CHAINS = 4
-TOP_OWN_CHAINS = {"clk": range(32, 39), "hclk": range(39, 40)}
+TILE_CHAINS = 5
+TOP_OWN_CHAINS = {"clk": range(40, 47), "hclk": range(47, 48)}
 CHAIN_LIMIT = 1000                  # flops, exclusive
 CHANNEL_LIMIT_UM = 12.0
 EDGE_SLACK_UM = 0.5                 # a pin counts as on an edge within this distance
@@ -336,13 +336,13 @@ class Floorplan:
             return False, "no scan_in ports"
         problems = [f"{chain['start']} {chain['fault']}" for chain in found if chain["fault"]]
         problems += [f"{chain['start']} ends at {chain['end']}" for chain in found if chain["end"] and bit(chain["end"]) != bit(chain["start"])]
-        expected = 4 * 8 + sum(len(numbers) for numbers in TOP_OWN_CHAINS.values())
+        expected = TILE_CHAINS * 8 + sum(len(numbers) for numbers in TOP_OWN_CHAINS.values())
         if len(found) != expected:
             problems.append(f"{len(found)} chains, expected {expected}")
         for chain in found:
             number = bit(chain["start"])
-            if number < 32:
-                tile, pin = divmod(number, 4)
+            if number < TILE_CHAINS * 8:
+                tile, pin = divmod(number, TILE_CHAINS)
                 through = [(re.findall(r"\d+", name)[-1] if re.search(r"\d", name) else name, pin_bit) for name, pin_bit in chain["blocks"]]
                 if through != [(str(tile), pin)] or chain["flops"]:
                     problems.append(f"{chain['start']} passes tiles {through} and {len(chain['flops'])} top flops, expected tile {tile} chain {pin} alone")
@@ -357,7 +357,7 @@ class Floorplan:
                 problems.append(f"{chain['start']} holds {len(foreign)} flops not on {clock}, such as {listing(foreign, 2)}")
         if loose:
             problems.append(f"{len(loose)} scan flops on no chain, such as {listing(loose, 3)}")
-        own = [len(chain["flops"]) for chain in found if bit(chain["start"]) >= 32]
+        own = [len(chain["flops"]) for chain in found if bit(chain["start"]) >= TILE_CHAINS * 8]
         return not problems, "; ".join(problems) or f"{len(found)} chains, top chains of {'/'.join(map(str, own))} flops"
 
 

@@ -79,7 +79,7 @@ reason = "held data, loaded only while request and synchronized acknowledge are 
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan, and the top's own chains 32 to 39 are stitched after the first global placement"
+reason = "scan flops are swapped in after the floorplan, and the top's own chains 40 to 47 are stitched after the first global placement"
 
 # COVERAGE
 [[coverage.exclude]]

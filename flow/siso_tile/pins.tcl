@@ -36,7 +36,7 @@ proc port_bits {bus} {
 # at the west end, nearest the top's scan ports on its west edge, because the
 # top's scan paths from the far tiles are the tight ones.
 set ordered [list scan_en {*}[port_bits scan_in] {*}[port_bits scan_out]]
-lappend ordered rst run stp_valid stp_first stp_pass1 stp_slot
+lappend ordered rst run stp_valid stp_first stp_pass1
 lappend ordered {*}[port_bits stp_scale] {*}[port_bits stp_sample] {*}[port_bits stp_apriori]
 lappend ordered {*}[port_bits bc_table]
 lappend ordered bnd_in_valid {*}[port_bits bnd_in] {*}[port_bits bnd_out] bnd_out_valid

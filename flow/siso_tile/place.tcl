@@ -19,16 +19,19 @@ unset_case_analysis [get_ports scan_en]
 global_placement -timing_driven -density $PLACE_DENSITY
 
 # SCAN CHAINS
-# Four chains, one for each quarter of the flops sorted by x. Each chain runs
+# Five chains, one for each fifth of the flops sorted by x. Each chain runs
 # south through the west half of its strip and back north through the east
-# half, so both ends stay near the scan pins on the north edge.
-set chain_count 4
+# half, so both ends stay near the scan pins on the north edge. Within a half
+# the flops of one clock gate follow each other, because a shift between two
+# gated branches sees their skew and both derates, and needed a hold buffer
+# in one hop out of five.
+set chain_count 5
 set chain_lengths {}
 set flops {}
 foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
         lassign [$inst getLocation] x y
-        lappend flops [list $inst $x $y]
+        lappend flops [list $inst $x $y [[[$inst findITerm CLK] getNet] getName]]
     }
 }
 set flops [lsort -integer -index 1 $flops]
@@ -69,6 +72,25 @@ proc has_loads {net} {
     return 0
 }
 
+# Groups of one gated clock in the order of their mean y, and each group in
+# the order of y, south-going or north-going.
+proc gate_order {flops south} {
+    set groups [dict create]
+    foreach flop $flops { dict lappend groups [lindex $flop 3] $flop }
+    set keyed {}
+    dict for {net members} $groups {
+        set sum 0.0
+        foreach member $members { set sum [expr {$sum + [lindex $member 2]}] }
+        lappend keyed [list [expr {$sum / [llength $members]}] $members]
+    }
+    set direction [expr {$south ? "-decreasing" : "-increasing"}]
+    set order {}
+    foreach group [lsort -real $direction -index 0 $keyed] {
+        lappend order {*}[lsort -integer $direction -index 2 [lindex $group 1]]
+    }
+    return $order
+}
+
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set strip [lrange $flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
     set split [lindex $strip [expr {[llength $strip] / 2}] 1]
@@ -77,7 +99,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     foreach flop $strip {
         if {[lindex $flop 1] < $split} { lappend west $flop } else { lappend east $flop }
     }
-    set order [concat [lsort -integer -decreasing -index 2 $west] [lsort -integer -index 2 $east]]
+    set order [concat [gate_order $west 1] [gate_order $east 0]]
 
     set scan_in [$block findBTerm "scan_in\[$chain\]"]
     set previous [$scan_in getNet]

@@ -89,10 +89,10 @@ proc drop_dead_net {net} {
 }
 
 # REGISTERS
-# Chains 32 to 38 take the clk registers and chain 39 the hclk registers, in
-# the order of a snake through bands of rows. Chains 0 to 31 run through the
+# Chains 40 to 46 take the clk registers and chain 47 the hclk registers, in
+# the order of a snake through bands of rows. Chains 0 to 39 run through the
 # tiles and stay as the netlist has them.
-set own_chains {clk {32 33 34 35 36 37 38} hclk {39}}
+set own_chains {clk {40 41 42 43 44 45 46} hclk {47}}
 set band 5.4
 set flops [dict create]
 set fed_across {}

@@ -43,7 +43,7 @@ module siso_reset_tb;
   logic        ahb_hwrite = 1'bx;
   logic [2:0]  ahb_hsize  = 'x;
   logic [31:0] ahb_hwdata = 'x;
-  logic [39:0] scan_in    = 'x;
+  logic [47:0] scan_in    = 'x;
 
   wire         smp_ready;
   wire         apr_ready;
@@ -54,7 +54,7 @@ module siso_reset_tb;
   wire         ahb_hreadyout;
   wire  [31:0] ahb_hrdata;
   wire         ahb_hresp;
-  wire  [39:0] scan_out;
+  wire  [47:0] scan_out;
 
   siso_top dut (
     .clk           (clk),

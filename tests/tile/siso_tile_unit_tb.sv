@@ -74,7 +74,6 @@ module siso_tile_unit_tb;
   logic               stp_valid;
   logic               stp_first;
   logic               stp_pass1;
-  logic               stp_slot;
   logic [2:0]         stp_scale;
   logic [139:0]       bc_table;
   logic               bnd_in_valid;
@@ -88,7 +87,7 @@ module siso_tile_unit_tb;
   logic [TILES-1:0]   fbd_out_valid;
   logic [TILES-1:0]   llr_valid;
   logic [5:0]         llr_data [TILES];
-  logic [3:0]         scan_out [TILES];
+  logic [4:0]         scan_out [TILES];
 
   for (genvar t = 0; t < TILES; t++) begin : g_tile
     siso_tile #(
@@ -100,7 +99,6 @@ module siso_tile_unit_tb;
       .stp_valid     (stp_valid),
       .stp_first     (stp_first),
       .stp_pass1     (stp_pass1),
-      .stp_slot      (stp_slot),
       .stp_sample    (stp_sample[t]),
       .stp_apriori   (stp_apriori[t]),
       .stp_scale     (stp_scale),
@@ -115,7 +113,7 @@ module siso_tile_unit_tb;
       .llr_valid     (llr_valid[t]),
       .llr_data      (llr_data[t]),
       .scan_en       (1'b0),
-      .scan_in       (4'd0),
+      .scan_in       (5'd0),
       .scan_out      (scan_out[t])
     );
   end
@@ -206,7 +204,6 @@ module siso_tile_unit_tb;
       stp_first <= plan[1];
       if (plan[1]) begin
         stp_pass1 <= pass_info[pass_index][1:0] == 2'd1;
-        stp_slot  <= pass_info[pass_index][2];
         stp_scale <= pass_info[pass_index][5:3];
         bc_table  <= pass_table[pass_index];
         for (int t = 0; t < TILES; t++) begin
@@ -218,7 +215,6 @@ module siso_tile_unit_tb;
         end
       end else begin
         stp_pass1 <= 1'($urandom());
-        stp_slot  <= 1'($urandom());
         stp_scale <= 3'($urandom());
         bc_table  <= {random_vector(), random_vector()};
         for (int t = 0; t < TILES; t++)

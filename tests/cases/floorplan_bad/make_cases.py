@@ -53,7 +53,7 @@ def chain(design, start, flops, end):
 def tile_case(good):
     width, height = 30.0, 12.15
     design = Def("siso_tile", width, height)
-    flops = [f"u_flop_{index}" for index in range(8)]
+    flops = [f"u_flop_{index}" for index in range(10)]
     for index, flop in enumerate(flops):
         design.cell(flop, FLOP, 0.0, 0.27 * index)
         design.connect("clk", flop, "CLK")
@@ -68,13 +68,14 @@ def tile_case(good):
 
     design.pin("clk", "INPUT", width / 2 if good else 2.0, height)
     design.pin("scan_en", "INPUT", 10.0, height)
-    for index in range(4):
+    for index in range(5):
         design.pin(f"scan_in[{index}]", "INPUT", 4.0 + index, height if good or index else 0.0)
         design.pin(f"scan_out[{index}]", "OUTPUT", 20.0 + index, height)
     chain(design, "scan_in[0]", flops[0:2], "scan_out[0]")
     chain(design, "scan_in[1]", flops[2:4], "scan_out[1]" if good else None)
     chain(design, "scan_in[2]", flops[4:6], "scan_out[2]")
     chain(design, "scan_in[3]", flops[6:8], "scan_out[3]")
+    chain(design, "scan_in[4]", flops[8:10], "scan_out[4]")
     return design
 
 
@@ -114,7 +115,7 @@ def top_case(good):
     west += [f"ahb_hsize[{bit}]" for bit in range(3)] + [f"ahb_hwdata[{bit}]" for bit in range(32)] + ["ahb_hready"]
     west += ["ahb_hreadyout"] + [f"ahb_hrdata[{bit}]" for bit in range(32)] + ["ahb_hresp"]
     west += ["clk", "hclk", "rst_n", "hresetn", "scan_en"]
-    west += [f"scan_in[{chain}]" for chain in range(40)] + [f"scan_out[{chain}]" for chain in range(40)]
+    west += [f"scan_in[{chain}]" for chain in range(48)] + [f"scan_out[{chain}]" for chain in range(48)]
     for index, name in enumerate(west):
         output = name.startswith(("ahb_hreadyout", "ahb_hrdata", "ahb_hresp", "scan_out"))
         if name == "ahb_hsel" and not good:
@@ -123,16 +124,16 @@ def top_case(good):
             design.pin(name, "OUTPUT" if output else "INPUT", 0.0, 10.0 + 1.2 * index, "M5")
 
     # Scan: tile chains straight through, one top flop on each own chain
-    for number in range(32):
-        tile, pin = divmod(number, 4)
+    for number in range(40):
+        tile, pin = divmod(number, 5)
         if not good and number == 5:
             tile = 2
         design.connect(f"scan_in[{number}]", f"u_tile{tile}", f"scan_in[{pin}]")
         design.connect(f"scan_out[{number}]", f"u_tile{tile}", f"scan_out[{pin}]")
-    for number in range(32, 40):
+    for number in range(40, 48):
         flop = f"u_scan_flop_{number}"
         design.cell(flop, FLOP, 150.0 + 2.0 * number, 150.0)
-        clock = "hclk" if number == 39 and good else "clk"
+        clock = "hclk" if number == 47 and good else "clk"
         design.connect(clock, flop, "CLK")
         chain(design, f"scan_in[{number}]", [flop], f"scan_out[{number}]")
     return design

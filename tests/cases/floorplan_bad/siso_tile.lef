@@ -77,6 +77,22 @@ MACRO siso_tile
         RECT 71.176 57.900 71.224 58.000 ;
     END
   END scan_out[3]
+  PIN scan_in[4]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT 72.176 57.900 72.224 58.000 ;
+    END
+  END scan_in[4]
+  PIN scan_out[4]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT 73.176 57.900 73.224 58.000 ;
+    END
+  END scan_out[4]
 END siso_tile
 
 END LIBRARY
