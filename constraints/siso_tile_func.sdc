@@ -24,21 +24,25 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set input_budget 470
 set output_budget 590
+# The top holds every input at least 30 ps past the tile's mean clock arrival
+# at FF: the spine register's clock to output and the wire to the tile edge.
+# Its own hold repair and flat timing see to the rest.
+set input_hold_budget 30
 
 # Step stream and stall
 set step_inputs [get_ports {rst run stp_*}]
 set_input_delay {*}$outside -max $input_budget $step_inputs
-set_input_delay {*}$outside -min 0 $step_inputs
+set_input_delay {*}$outside -min $input_hold_budget $step_inputs
 
 # Carrier table
 set table_inputs [get_ports bc_table*]
 set_input_delay {*}$outside -max $input_budget $table_inputs
-set_input_delay {*}$outside -min 0 $table_inputs
+set_input_delay {*}$outside -min $input_hold_budget $table_inputs
 
 # Boundary metrics
 set boundary_inputs [get_ports {fbd_in* bnd_in*}]
 set_input_delay {*}$outside -max $input_budget $boundary_inputs
-set_input_delay {*}$outside -min 0 $boundary_inputs
+set_input_delay {*}$outside -min $input_hold_budget $boundary_inputs
 set boundary_outputs [get_ports {fbd_out* bnd_out*}]
 set_output_delay {*}$outside -max $output_budget $boundary_outputs
 set_output_delay {*}$outside -min 0 $boundary_outputs

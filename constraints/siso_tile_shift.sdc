@@ -22,6 +22,8 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set input_budget 4000
 set output_budget 5000
+# Spine registers launch the functional inputs in this mode too.
+set input_hold_budget 30
 
 # Scan chains
 set_input_delay {*}$outside -max $input_budget [get_ports scan_in*]
@@ -32,7 +34,7 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 # Functional ports
 set functional_inputs [get_ports {rst run stp_* bc_table* fbd_in* bnd_in*}]
 set_input_delay {*}$outside -max $input_budget $functional_inputs
-set_input_delay {*}$outside -min 0 $functional_inputs
+set_input_delay {*}$outside -min $input_hold_budget $functional_inputs
 set functional_outputs [get_ports {fbd_out* bnd_out* llr_*}]
 set_output_delay {*}$outside -max $output_budget $functional_outputs
 set_output_delay {*}$outside -min 0 $functional_outputs

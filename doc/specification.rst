@@ -279,7 +279,8 @@ cycles). For the two-frame, three-pass workload A1 B1 A2 B2 A3 B3 with a decoder
 that returns a priori from the cycle after a pass's last extrinsic beat, the
 passes take 6 x 512 cycles, A2 and A3 each wait about L cycles for their a
 priori, and the end drains L. This gives about 3,072 + 3 L cycles for 24,576
-steps, or 7.6 steps per cycle at W = 16.
+steps, or 7.6 steps per cycle at W = 16. At W = 24 the 8-step last window
+adds a 16-cycle bubble per pass, and the figure falls to about 7.3.
 
 The sustained figure counts from the cycle after the last sample beat of the
 first frame is taken, when A1 may start, to the last extrinsic beat of B3. It
@@ -400,10 +401,6 @@ tiles stop and restart in the same cycle.
      - in
      - 1
      - the pass is pass 1 (valid with ``stp_first``)
-   * - ``stp_slot``
-     - in
-     - 1
-     - the pass's slot (valid with ``stp_first``)
    * - ``stp_sample``
      - in
      - 8
@@ -442,8 +439,8 @@ tiles stop and restart in the same cycle.
      - extrinsic LLR, in step order
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
-     - 1, 4, 4
-     - scan, four chains
+     - 1, 5, 5
+     - scan, five chains
 
 A metric vector of 80 bits holds state s in bits [10 s + 9 : 10 s].
 
@@ -456,7 +453,7 @@ Rules of the step stream:
   pass fills period j of that pass. A short last window is followed by W minus
   its length cycles with ``stp_valid`` low, so the next pass starts on a period
   boundary. Between passes the top leaves whole periods idle.
-- ``stp_pass1``, ``stp_slot``, ``stp_scale``, ``bc_table`` and ``fbd_in`` are
+- ``stp_pass1``, ``stp_scale``, ``bc_table`` and ``fbd_in`` are
   sampled with ``stp_first`` and are held by the top until the next
   ``stp_first``. The tile keeps its own copy for each pipeline stage, because at
   a pass seam its forward side already runs the next pass (another carrier)
@@ -517,14 +514,22 @@ without ``ce_in``.
 Window length
 -------------
 
-``WINDOW`` is 16, set in ``siso_pkg``. The first synthesis placed 17,565
-cells a tile at W = 16 and 18,680 at W = 24, both far below the estimate of
-25,000, so the estimate barely separates the accepted range. Every W above 16
-needs more than four scan chains of about 1,000 flops (90 flops for each step
-of W), and a larger W lowers the sustained throughput (7.53, 7.46 and 7.40
-steps per cycle at W = 16, 20 and 24) and lengthens the latency. The tile is
-smaller than estimated because most of its flops are the window buffer, which
-needs little logic. The bench passes at W = 16, 20 and 24.
+``WINDOW`` is 24, set in ``siso_pkg``. The rule is that W, within 16 to 24,
+takes the value whose tile comes nearest the planned size after the first
+synthesis. That synthesis gave 16,468 cells a tile at W = 16 and 17,487 at
+W = 24 (17,565 and 18,680 placed), all well under the first estimate of
+25,000, so W = 24 comes nearest. The first estimate was high because the window
+buffer, most of the tile's flops, sits behind one clock gate per entry and
+needs little logic beside its read multiplexers, and because the adders map
+onto the kit's compound cells. The planned tile size is therefore corrected to
+what W = 24 gives: about 17,500 synthesized and 19,000 placed cells, with
+4,655 flops.
+
+A larger W costs throughput and latency, not function. At W = 24 the last
+window of a subblock has 8 steps, so each pass costs a 16-cycle bubble at its
+next seam, and L grows to about 60 cycles. The sustained figure stays above
+7.2 steps per cycle (7.53, 7.46 and 7.40 in the bench at W = 16, 20 and 24).
+The bench passes at W = 16, 20 and 24.
 
 Clocks and test
 ---------------
@@ -537,17 +542,38 @@ Clocks and test
   registers that talk to them.
 - Every register group sits behind a clock gate, the kit's ICG with its test
   enable on ``scan_en``. Clock gates and synchronizers sit behind wrappers.
-- Full scan with separate ``clk`` and ``hclk`` chains. A tile has four chains of
-  under 1,000 flops, brought to top ports without joining tiles. No chain ends
+- Full scan with separate ``clk`` and ``hclk`` chains. A tile has five chains of
+  about 930 flops, brought to top ports without joining tiles. The top has 48
+  chains: tile t takes chains 5 t to 5 t + 4, the top's ``clk`` registers
+  chains 40 to 46 and its ``hclk`` registers chain 47. The chain length of
+  about 1,000 flops is a test-time figure, not a limit on W. No chain ends
   on the first stage of a synchronizer. Scan shift runs both clocks at 10 ns
   (100 MHz) with ``scan_en`` high.
 
 Floorplan
 ---------
 
-The block outline is a rectangle of 387.990 x 240.840 um (1.61:1), with the
-long edge south. It was fixed at RTL freeze from the routed tile, whose outline
-is 85.536 x 59.400 um at 58% utilization of the placed cells.
+The block outline is a rectangle of 414.990 x 249.480 um (1.66:1), with the
+long edge south, and the tile outline is 92.286 x 63.720 um. Both are fixed
+and typed into the layout settings.
+
+The tile is sized so that its routed layout fills 58% of its core. Utilization
+counts every placed standard cell, taps included, and leaves out fill and
+decap cells. The first routed tile at W = 24, on 92.286 x 64.260 um, filled
+58.6% with 893 hold buffers. The scan chain order and hold margin of the
+layout flow then removed 720 of them, so the outline lost one pair of rows
+and the routed tile fills 58.4%. The width keeps the tile slot's proportion
+of about 1.45:1.
+
+The block outline follows from the tile:
+
+- Width: a 5.0 um margin at each side, three tile pitches of 104.220 um (the
+  tile width plus a channel just under 12 um, on the site grid) and one tile
+  width, rounded up to the site grid, give 414.990 um.
+- Height: the south band (42.0 um SRAMs and an 8.0 um port strip), a 5.0 um
+  gap, two tile rows of 63.720 um, the spine (46.8 um SRAMs with 7.6 um
+  above and below) and a 5.0 um top margin, rounded up to the rows, give
+  249.480 um.
 
 .. list-table::
    :header-rows: 1
@@ -556,18 +582,18 @@ is 85.536 x 59.400 um at 58% utilization of the placed cells.
      - y (um)
      - Content
    * - south band
-     - 0 to 50
+     - 0 to 50.1
      - port registers along the pins, 8 x 256x64 (16.7 x 42 um, pins on the
        left edge on M4) in facing pairs, feeders and output FIFO at the centre
    * - lower tile row
-     - 55 to 113
-     - tiles 0 to 3, about 84 x 58 um each, R0, pins on the north edge
+     - 55.1 to 118.8
+     - tiles 0 to 3, R0, pins on the north edge
    * - spine
-     - 113 to 175
+     - 118.8 to 180.9
      - 3 x 64x256 (33.3 x 46.8 um) at the centre, sequencer, scatter and gather
        registers along it, AHB-Lite and crossings at the west end
    * - upper tile row
-     - 175 to 233
+     - 180.9 to 244.6
      - tiles 4 to 7, mirrored (MX), pins on the south edge
 
 - Channels between tiles in a row are 12 um or less. The step stream and the
@@ -656,6 +682,10 @@ row and 30 um into the spine, or about 150 ps of buffered wire at SS.
   which must settle before the clock edge at the gate. Every tile output leaves
   a register.
 
-Minimum delays are 0 on both sides, so hold is met inside each level alone.
+The top holds every tile input at least 30 ps past the tile's mean clock
+arrival at FF. Its spine register takes 25 to 35 ps from clock to output at FF,
+and the wire to the tile edge adds more, so the top meets this with few or no
+hold buffers of its own, while the tile needs none at its inputs. Minimum
+output delays are 0, and flat timing checks the sum across the edge.
 The scan ports take the same split in functional mode. In shift mode every port
 has 40% of the 10 ns period outside the tile for inputs and 50% for outputs.

@@ -17,17 +17,18 @@ sdc = ["constraints/siso_tile_shift.sdc"]
 
 # PORT BUDGETS
 # The tile's share of the core period at its pins. The top launches every
-# input from a spine register and captures every output in one.
+# input from a spine register and captures every output in one, and holds
+# every input at least 30 ps past the tile's mean clock arrival.
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.470]
+input_ns = [0.030, 0.470]
 output_ns = [0.0, 0.590]
 
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 4.0]
+input_ns = [0.030, 4.0]
 output_ns = [0.0, 5.0]
 
 [[timing.port]]
@@ -51,10 +52,4 @@ model = ["tb/models/fakeram7_64x256.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched into four chains after the first global placement"
-
-# STRUCTURE
-[[allow]]
-what = "unread_input"
-names = ["stp_slot"]
-reason = "the tile's arithmetic does not depend on the slot; the pin stays because the tile port list carries the pass's slot with its other markers, and the top drives it"
+reason = "scan flops are swapped in after the floorplan and stitched into five chains after the first global placement"

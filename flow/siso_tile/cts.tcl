@@ -35,7 +35,7 @@ estimate_parasitics -placement
 report_clock_skew -digits 1 > $reports/cts_skew_built.rpt
 repair_design
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin $HOLD_MARGIN
 detailed_placement
 check_placement -verbose
 

@@ -1,10 +1,10 @@
 # FLOORPLAN
-# The outline follows the synthesized cell area until RTL freeze, when
-# DIE_AREA (0 0 width height) is fixed here. The aspect ratio is that of the
-# tile slot of the block floorplan (58 um high, 84 um wide).
+# The outline is fixed at RTL freeze, sized so that the routed tile fills 58%
+# of its core. An empty DIE_AREA sizes the core from the synthesized cell area
+# at CORE_UTILIZATION and CORE_ASPECT_RATIO instead.
 set CORE_UTILIZATION 58
 set CORE_ASPECT_RATIO [expr {58.0 / 84.0}]
-set DIE_AREA {}
+set DIE_AREA {0 0 92.286 63.720}
 set PLACE_SITE asap7sc7p5t
 set TAP_CELL_NAME TAPCELL_ASAP7_75t_R
 set TAP_DISTANCE 25
@@ -17,9 +17,15 @@ set IO_PLACER_V M5
 set PORT_BUFFER_CELL BUFx3_ASAP7_75t_L
 
 # PLACEMENT
-# The density leaves about 7% of the core over the cell area for the clock
-# tree, repair buffers and hold padding that come later.
-set PLACE_DENSITY 0.65
+# A density just over the placed share spreads the cells over the whole core.
+# At 0.65 the pins pulled the logic north and left the south rows empty.
+set PLACE_DENSITY 0.60
+
+# CLOCK TREE AND REPAIR
+# Hold is repaired to 5 ps over the 8 ps uncertainty. The last sign-off read
+# hold within 0.1 ps of the routed estimate, and flat timing within 0.1 ps of
+# the tile alone; a margin of 10 ps buffered one scan hop in five.
+set HOLD_MARGIN 5
 
 # ROUTING
 set MIN_ROUTING_LAYER M2

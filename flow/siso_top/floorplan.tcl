@@ -101,6 +101,16 @@ set core_height [expr {ceil(($die_height - 2 * $core_margin) / $row_height - 1e-
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 
+# The outline is fixed in the settings. It must be the one that the tile and
+# the margins above give, so a changed tile stops here.
+if {[llength $DIE_AREA]} {
+  lassign $DIE_AREA - - fixed_width fixed_height
+  if {abs($fixed_width - $die_width) > 0.001 || abs($fixed_height - $die_height) > 0.001} {
+    error [format "floorplan: the tile and margins give %.3f x %.3f um, the fixed outline is %.3f x %.3f um" \
+      $die_width $die_height $fixed_width $fixed_height]
+  }
+}
+
 initialize_floorplan -site $PLACE_SITE \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]

@@ -1,4 +1,7 @@
 # FLOORPLAN
+# The outline follows from the tile outline, the SRAMs and the margins in the
+# floorplan script, and is fixed here.
+set DIE_AREA {0 0 414.990 249.480}
 set PLACE_SITE asap7sc7p5t
 set TAP_CELL_NAME TAPCELL_ASAP7_75t_R
 set TAP_DISTANCE 25
