@@ -4,7 +4,7 @@ BUILD ?= build
 CI_DIR = $(BUILD)/ci
 CI_STEPS = signoff-tile signoff-top place-tile equivalence-tile early-tile synth-top early-top \
     floorplan-tile abstract-tile floorplan-top slvt-share target-checks
-SIGNOFF_SOURCE_CHECKS = lock,design,bench,mutants
+SIGNOFF_SOURCE_CHECKS = lock,design,bench,mutants,coverage
 TILE_PLACED = $(BUILD)/siso_tile/place.def
 TOP_SYNTH = $(BUILD)/siso_top/synth/netlist.v
 TOP_FLOORPLAN = $(BUILD)/siso_top/pdn.def
