@@ -40,6 +40,34 @@ add_pdn_connect -grid srams -layers {M4 M5}
 
 pdngen -failed_via_report $reports/pdn_failed_vias.txt
 
+# SLIVERS
+# Where a core strap on M6 ends in a tile's halo, pdngen can leave a stub
+# under an M7 strap, with its via array, narrower than the 44 nm that the
+# kit's rules ask of metal above M5 (M6.W.5). One such stub of 34 nm stood
+# beside tile 4. Stubs and vias with metal that narrow are removed.
+set block [ord::get_db_block]
+set least_width [expr {round(0.044 * [$block getDbUnitsPerMicron])}]
+set slivers 0
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach sbox [$swire getWires] {
+      set narrow 0
+      foreach box [expr {[$sbox isVia] ? [$sbox getViaBoxes] : [list $sbox]}] {
+        set layer [$box getTechLayer]
+        if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= 6
+            && min([$box getDX], [$box getDY]) < $least_width} {
+          set narrow 1
+        }
+      }
+      if {$narrow} {
+        odb::dbSBox_destroy $sbox
+        incr slivers
+      }
+    }
+  }
+}
+puts "pdn: $slivers supply shapes under $least_width nm removed"
+
 foreach net {VDD VSS} {
   check_power_grid -net $net -floorplanning -error_file $reports/pdn_$net.rpt
 }
