@@ -145,3 +145,64 @@ Second round
      - ``hresetn`` is released synchronously to ``hclk``, as AHB requires, and
        the fabric logic takes it directly with no synchronizer.
      - ``test=fabric_reset`` (write in the first cycle after release)
+
+Window length of 24
+-------------------
+
+The change of ``WINDOW`` from 16 to 24, with the removal of ``stp_slot`` and
+the fifth scan chain of each tile, was reviewed by one reviewer who read only
+the specification and the change. The reviewer worked the 8-step last window,
+the seam bubble, the window buffer's address direction and the boundary
+memory at 22 windows through the specification, ran the model and the bench
+at W = 16, 17, 20, 21, 23 and 24, and drove a single tile from the tile
+interface against the model at W = 16, 17, 21, 23 and 24, with seams between
+every pass number, different tables and scales on each side, 0 to 5 idle
+periods and random stalls. The reviewer found no fault in the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - The throughput section added a 16-cycle bubble for each of the six
+       passes of the workload and gave about 7.3 steps per cycle. In
+       A1 B1 A2 B2 A3 B3 the bubbles after A1 and B1 fall inside the wait of
+       A2 and A3 for their a priori, so only the seam from A3 to B3 adds one.
+       The bench counts 3,319 cycles (7.405), 56 more than at W = 16.
+     - low
+     - The specification gives 3 x 16 + 16 cycles over W = 16, about 7.4.
+     - ``test=workload`` (``FIGURE cycles``)
+   * - W2
+     - The floorplan still gave the W = 16 tile outline of 85.536 x 59.400 um
+       at 58%, which W = 24 would fill to about 62%.
+     - low
+     - The tile outline is resized from the routed W = 24 tile, and the
+       specification derives both outlines.
+     - ``scripts/check_floorplan.py`` on the routed tile
+   * - W3
+     - No bench run had three frames back to back. At W = 24 pass 1 of a
+       third frame can start in the period right after B3, a top-level seam
+       from pass 3 to pass 1 that no run reached. Pass 2 right after the
+       other slot's pass 1 was not reached either.
+     - medium
+     - None needed in the design. The tile was driven through both seams
+       and matched the model.
+     - ``test=continuous``
+
+Checked and found sound: the 8-step last window (forward idle for 16 cycles,
+backward run in the first 8 cycles of the next period, LLR latency of
+2 W + 9 tile cycles for every step), the table and scale copies across a seam
+after a short window, the buffer's address direction for odd and even window
+counts (W = 17, 21, 23 and 24), the boundary words of 22 windows (slot s on
+words 32 s to 32 s + 21, the held word 0, two words from windows 20 and 21 in
+one period), counter and address widths (lint clean at every W tried), the
+scan split of 4,655 flops into five chains of 931, and the tile and top
+scan port wiring. Lint also showed that the boundary unit's last tile
+elaborates a read of bits 719 to 640 of the boundary word in a branch that
+is never taken, since tile 7 starts its last window from equal metrics.
+Nothing there reaches a register.

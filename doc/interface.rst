@@ -115,10 +115,10 @@ Ports
      - scan shift enable
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 40, 40
+     - 48, 48
      - shift
-     - chains 0 to 31 are tile t chain c at 4 t + c, chains 32 to 38 are the
-       top's ``clk`` chains, chain 39 is the ``hclk`` chain
+     - chains 0 to 39 are tile t chain c at 5 t + c, chains 40 to 46 are the
+       top's ``clk`` chains, chain 47 is the ``hclk`` chain
 
 Streaming ports
 ---------------

@@ -279,8 +279,10 @@ cycles). For the two-frame, three-pass workload A1 B1 A2 B2 A3 B3 with a decoder
 that returns a priori from the cycle after a pass's last extrinsic beat, the
 passes take 6 x 512 cycles, A2 and A3 each wait about L cycles for their a
 priori, and the end drains L. This gives about 3,072 + 3 L cycles for 24,576
-steps, or 7.6 steps per cycle at W = 16. At W = 24 the 8-step last window
-adds a 16-cycle bubble per pass, and the figure falls to about 7.3.
+steps, or 7.6 steps per cycle at W = 16. At W = 24 every pass ends with a
+16-cycle bubble. A2 and A3 wait longer than that for their a priori, so only
+the seam from A3 to B3 adds it, and the count grows by about 3 x 16 + 16
+cycles over W = 16. The figure falls to about 7.4.
 
 The sustained figure counts from the cycle after the last sample beat of the
 first frame is taken, when A1 may start, to the last extrinsic beat of B3. It
@@ -528,8 +530,8 @@ what W = 24 gives: about 17,500 synthesized and 19,000 placed cells, with
 A larger W costs throughput and latency, not function. At W = 24 the last
 window of a subblock has 8 steps, so each pass costs a 16-cycle bubble at its
 next seam, and L grows to about 60 cycles. The sustained figure stays above
-7.2 steps per cycle (7.53, 7.46 and 7.40 in the bench at W = 16, 20 and 24).
-The bench passes at W = 16, 20 and 24.
+7.2 steps per cycle (7.532, 7.459 and 7.405 in the bench at W = 16, 20 and
+24). The bench passes at W = 16, 20 and 24.
 
 Clocks and test
 ---------------
