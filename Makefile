@@ -147,3 +147,4 @@ clean:
 	rm -rf $(BUILD)/siso_tile $(BUILD)/siso_top
 -include signoff.mk
 -include scan.mk reset.mk
+-include handoff.mk
