@@ -98,3 +98,73 @@ this table.
      -
      -
      - ``top-signoff.rst``
+   * - top sign-off, commit 73dea1c
+     - top
+     - sign-off, PASS
+     - +104.5
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - not recorded (33,130 placed cells)
+     - ``top-signoff.rst``
+   * - clean-checkout ``make signoff``, commit b3ae0df
+     - tile and top
+     - sign-off, PASS at both levels; target checks fail
+     - not recorded
+     - 0
+     - not recorded
+     - 0
+     - 0
+     - tile 61.9% of its core (missed)
+     - ``top-signoff.rst``
+   * - W = 24 tile, run 1
+     - tile
+     - route
+     - +36.2
+     - 0
+     - +7.1
+     - 0
+     - 0 router markers
+     - 3,452.4
+     - ``tile-w24.rst``
+   * - W = 24 tile, run 2, fixed outline
+     - tile
+     - route
+     - +20.9
+     - 0
+     - +10.0
+     - 0
+     - 0 router markers
+     - 3,411.4
+     - ``tile-w24.rst``
+   * - W = 24 tile sign-off, first
+     - tile
+     - sign-off, FAIL (record only)
+     - +25.7
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 3,411.4
+     - ``signoff-w24.rst``
+   * - W = 24 top
+     - top
+     - route
+     - +45.3
+     - 0
+     - +10.8
+     - 0
+     - 0 router markers
+     - 4,632.6
+     - ``signoff-w24.rst``
+   * - W = 24 flat timing
+     - tile and top
+     - routed netlists and parasitics
+     - +20.9
+     - 0
+     - +10.0
+     -
+     -
+     -
+     - ``signoff-w24.rst``

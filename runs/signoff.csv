@@ -1,20 +1,20 @@
 name,figure,value
-siso_tile,bench_cycles,3263
-siso_tile,bench_end_to_end_steps_per_cycle,6.51
+siso_tile,bench_cycles,3319
+siso_tile,bench_end_to_end_steps_per_cycle,6.415
 siso_tile,bench_stall_latency_cycles,4
-siso_tile,bench_steps_per_cycle,7.532
-siso_tile,cell_area_um2,3121.11
-siso_tile,core_area_um2,5080.84
-siso_tile,die_area_um2,5080.84
+siso_tile,bench_steps_per_cycle,7.405
+siso_tile,cell_area_um2,3411.4
+siso_tile,core_area_um2,5880.46
+siso_tile,die_area_um2,5880.46
 siso_tile,excepted_endpoints,0
 siso_tile,exceptions,2
-siso_tile,hold_slack_ns,0.008701
+siso_tile,hold_slack_ns,0.00972
 siso_tile,period_ns,1.176
-siso_tile,power_mw,6.56182
-siso_tile,setup_slack_ns,0.036128
-siso_tile,synth_cells,16468
-siso_tile,timed_endpoints,16234
-siso_tile,wire_length_um,93257.9
+siso_tile,power_mw,6.90562
+siso_tile,setup_slack_ns,0.025739
+siso_tile,synth_cells,17488
+siso_tile,timed_endpoints,19164
+siso_tile,wire_length_um,103255
 siso_top,bench_cycles,3263
 siso_top,bench_end_to_end_steps_per_cycle,6.51
 siso_top,bench_stall_latency_cycles,4

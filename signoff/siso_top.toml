@@ -98,53 +98,71 @@ macro_mw = { fakeram_256x64 = 1.5, fakeram7_64x256 = 2.5 }
 # The supply comes in at bumps: 16 um pads on a 50 um pitch for each rail,
 # those of VSS offset by half a pitch in x and y, as the top's own IR check
 # models them. Each point lies on an M9 strap under a pad, on the die of
-# 387.990 x 240.840 um, and moves with it.
+# 414.990 x 249.480 um, and moves with it.
+# written by scripts/bump_points.py from the routed top, 8 x 5 bumps a rail
 sources.VDD = [
-    ["M9", 28.276, 32.920], ["M9", 33.716, 32.920], ["M9", 39.156, 32.920], ["M9", 28.276, 82.920],
-    ["M9", 33.716, 82.920], ["M9", 39.156, 82.920], ["M9", 28.276, 132.920], ["M9", 33.716, 132.920],
-    ["M9", 39.156, 132.920], ["M9", 28.276, 182.920], ["M9", 33.716, 182.920], ["M9", 39.156, 182.920],
-    ["M9", 77.236, 32.920], ["M9", 82.676, 32.920], ["M9", 88.116, 32.920], ["M9", 77.236, 82.920],
-    ["M9", 82.676, 82.920], ["M9", 88.116, 82.920], ["M9", 77.236, 132.920], ["M9", 82.676, 132.920],
-    ["M9", 88.116, 132.920], ["M9", 77.236, 182.920], ["M9", 82.676, 182.920], ["M9", 88.116, 182.920],
-    ["M9", 126.196, 32.920], ["M9", 131.636, 32.920], ["M9", 137.076, 32.920], ["M9", 126.196, 82.920],
-    ["M9", 131.636, 82.920], ["M9", 137.076, 82.920], ["M9", 126.196, 132.920], ["M9", 131.636, 132.920],
-    ["M9", 137.076, 132.920], ["M9", 126.196, 182.920], ["M9", 131.636, 182.920], ["M9", 137.076, 182.920],
-    ["M9", 175.156, 32.920], ["M9", 180.596, 32.920], ["M9", 186.036, 32.920], ["M9", 175.156, 82.920],
-    ["M9", 180.596, 82.920], ["M9", 186.036, 82.920], ["M9", 175.156, 132.920], ["M9", 180.596, 132.920],
-    ["M9", 186.036, 132.920], ["M9", 175.156, 182.920], ["M9", 180.596, 182.920], ["M9", 186.036, 182.920],
-    ["M9", 224.116, 32.920], ["M9", 229.556, 32.920], ["M9", 234.996, 32.920], ["M9", 224.116, 82.920],
-    ["M9", 229.556, 82.920], ["M9", 234.996, 82.920], ["M9", 224.116, 132.920], ["M9", 229.556, 132.920],
-    ["M9", 234.996, 132.920], ["M9", 224.116, 182.920], ["M9", 229.556, 182.920], ["M9", 234.996, 182.920],
-    ["M9", 278.516, 32.920], ["M9", 283.956, 32.920], ["M9", 289.396, 32.920], ["M9", 278.516, 82.920],
-    ["M9", 283.956, 82.920], ["M9", 289.396, 82.920], ["M9", 278.516, 132.920], ["M9", 283.956, 132.920],
-    ["M9", 289.396, 132.920], ["M9", 278.516, 182.920], ["M9", 283.956, 182.920], ["M9", 289.396, 182.920],
-    ["M9", 327.476, 32.920], ["M9", 332.916, 32.920], ["M9", 338.356, 32.920], ["M9", 327.476, 82.920],
-    ["M9", 332.916, 82.920], ["M9", 338.356, 82.920], ["M9", 327.476, 132.920], ["M9", 332.916, 132.920],
-    ["M9", 338.356, 132.920], ["M9", 327.476, 182.920], ["M9", 332.916, 182.920], ["M9", 338.356, 182.920],
+    ["M9", 17.396, 12.240], ["M9", 22.836, 12.240], ["M9", 17.396, 62.240], ["M9", 22.836, 62.240],
+    ["M9", 17.396, 112.240], ["M9", 22.836, 112.240], ["M9", 17.396, 162.240], ["M9", 22.836, 162.240],
+    ["M9", 17.396, 212.240], ["M9", 22.836, 212.240], ["M9", 66.356, 12.240], ["M9", 71.796, 12.240],
+    ["M9", 77.236, 12.240], ["M9", 66.356, 62.240], ["M9", 71.796, 62.240], ["M9", 77.236, 62.240],
+    ["M9", 66.356, 112.240], ["M9", 71.796, 112.240], ["M9", 77.236, 112.240], ["M9", 66.356, 162.240],
+    ["M9", 71.796, 162.240], ["M9", 77.236, 162.240], ["M9", 66.356, 212.240], ["M9", 71.796, 212.240],
+    ["M9", 77.236, 212.240], ["M9", 115.316, 12.240], ["M9", 120.756, 12.240], ["M9", 126.196, 12.240],
+    ["M9", 115.316, 62.240], ["M9", 120.756, 62.240], ["M9", 126.196, 62.240], ["M9", 115.316, 112.240],
+    ["M9", 120.756, 112.240], ["M9", 126.196, 112.240], ["M9", 115.316, 162.240], ["M9", 120.756, 162.240],
+    ["M9", 126.196, 162.240], ["M9", 115.316, 212.240], ["M9", 120.756, 212.240], ["M9", 126.196, 212.240],
+    ["M9", 164.276, 12.240], ["M9", 169.716, 12.240], ["M9", 175.156, 12.240], ["M9", 164.276, 62.240],
+    ["M9", 169.716, 62.240], ["M9", 175.156, 62.240], ["M9", 164.276, 112.240], ["M9", 169.716, 112.240],
+    ["M9", 175.156, 112.240], ["M9", 164.276, 162.240], ["M9", 169.716, 162.240], ["M9", 175.156, 162.240],
+    ["M9", 164.276, 212.240], ["M9", 169.716, 212.240], ["M9", 175.156, 212.240], ["M9", 213.236, 12.240],
+    ["M9", 218.676, 12.240], ["M9", 224.116, 12.240], ["M9", 213.236, 62.240], ["M9", 218.676, 62.240],
+    ["M9", 224.116, 62.240], ["M9", 213.236, 112.240], ["M9", 218.676, 112.240], ["M9", 224.116, 112.240],
+    ["M9", 213.236, 162.240], ["M9", 218.676, 162.240], ["M9", 224.116, 162.240], ["M9", 213.236, 212.240],
+    ["M9", 218.676, 212.240], ["M9", 224.116, 212.240], ["M9", 262.196, 12.240], ["M9", 267.636, 12.240],
+    ["M9", 273.076, 12.240], ["M9", 262.196, 62.240], ["M9", 267.636, 62.240], ["M9", 273.076, 62.240],
+    ["M9", 262.196, 112.240], ["M9", 267.636, 112.240], ["M9", 273.076, 112.240], ["M9", 262.196, 162.240],
+    ["M9", 267.636, 162.240], ["M9", 273.076, 162.240], ["M9", 262.196, 212.240], ["M9", 267.636, 212.240],
+    ["M9", 273.076, 212.240], ["M9", 316.596, 12.240], ["M9", 322.036, 12.240], ["M9", 327.476, 12.240],
+    ["M9", 316.596, 62.240], ["M9", 322.036, 62.240], ["M9", 327.476, 62.240], ["M9", 316.596, 112.240],
+    ["M9", 322.036, 112.240], ["M9", 327.476, 112.240], ["M9", 316.596, 162.240], ["M9", 322.036, 162.240],
+    ["M9", 327.476, 162.240], ["M9", 316.596, 212.240], ["M9", 322.036, 212.240], ["M9", 327.476, 212.240],
+    ["M9", 365.556, 12.240], ["M9", 370.996, 12.240], ["M9", 376.436, 12.240], ["M9", 365.556, 62.240],
+    ["M9", 370.996, 62.240], ["M9", 376.436, 62.240], ["M9", 365.556, 112.240], ["M9", 370.996, 112.240],
+    ["M9", 376.436, 112.240], ["M9", 365.556, 162.240], ["M9", 370.996, 162.240], ["M9", 376.436, 162.240],
+    ["M9", 365.556, 212.240], ["M9", 370.996, 212.240], ["M9", 376.436, 212.240],
 ]
 sources.VSS = [
-    ["M9", 52.756, 57.920], ["M9", 58.196, 57.920], ["M9", 63.636, 57.920], ["M9", 52.756, 107.920],
-    ["M9", 58.196, 107.920], ["M9", 63.636, 107.920], ["M9", 52.756, 157.920], ["M9", 58.196, 157.920],
-    ["M9", 63.636, 157.920], ["M9", 52.756, 207.920], ["M9", 58.196, 207.920], ["M9", 63.636, 207.920],
-    ["M9", 101.716, 57.920], ["M9", 107.156, 57.920], ["M9", 112.596, 57.920], ["M9", 101.716, 107.920],
-    ["M9", 107.156, 107.920], ["M9", 112.596, 107.920], ["M9", 101.716, 157.920], ["M9", 107.156, 157.920],
-    ["M9", 112.596, 157.920], ["M9", 101.716, 207.920], ["M9", 107.156, 207.920], ["M9", 112.596, 207.920],
-    ["M9", 150.676, 57.920], ["M9", 156.116, 57.920], ["M9", 161.556, 57.920], ["M9", 150.676, 107.920],
-    ["M9", 156.116, 107.920], ["M9", 161.556, 107.920], ["M9", 150.676, 157.920], ["M9", 156.116, 157.920],
-    ["M9", 161.556, 157.920], ["M9", 150.676, 207.920], ["M9", 156.116, 207.920], ["M9", 161.556, 207.920],
-    ["M9", 199.636, 57.920], ["M9", 205.076, 57.920], ["M9", 210.516, 57.920], ["M9", 199.636, 107.920],
-    ["M9", 205.076, 107.920], ["M9", 210.516, 107.920], ["M9", 199.636, 157.920], ["M9", 205.076, 157.920],
-    ["M9", 210.516, 157.920], ["M9", 199.636, 207.920], ["M9", 205.076, 207.920], ["M9", 210.516, 207.920],
-    ["M9", 248.596, 57.920], ["M9", 254.036, 57.920], ["M9", 259.476, 57.920], ["M9", 248.596, 107.920],
-    ["M9", 254.036, 107.920], ["M9", 259.476, 107.920], ["M9", 248.596, 157.920], ["M9", 254.036, 157.920],
-    ["M9", 259.476, 157.920], ["M9", 248.596, 207.920], ["M9", 254.036, 207.920], ["M9", 259.476, 207.920],
-    ["M9", 302.996, 57.920], ["M9", 308.436, 57.920], ["M9", 313.876, 57.920], ["M9", 302.996, 107.920],
-    ["M9", 308.436, 107.920], ["M9", 313.876, 107.920], ["M9", 302.996, 157.920], ["M9", 308.436, 157.920],
-    ["M9", 313.876, 157.920], ["M9", 302.996, 207.920], ["M9", 308.436, 207.920], ["M9", 313.876, 207.920],
-    ["M9", 351.956, 57.920], ["M9", 357.396, 57.920], ["M9", 362.836, 57.920], ["M9", 351.956, 107.920],
-    ["M9", 357.396, 107.920], ["M9", 362.836, 107.920], ["M9", 351.956, 157.920], ["M9", 357.396, 157.920],
-    ["M9", 362.836, 157.920], ["M9", 351.956, 207.920], ["M9", 357.396, 207.920], ["M9", 362.836, 207.920],
+    ["M9", 41.876, 37.240], ["M9", 47.316, 37.240], ["M9", 52.756, 37.240], ["M9", 41.876, 87.240],
+    ["M9", 47.316, 87.240], ["M9", 52.756, 87.240], ["M9", 41.876, 137.240], ["M9", 47.316, 137.240],
+    ["M9", 52.756, 137.240], ["M9", 41.876, 187.240], ["M9", 47.316, 187.240], ["M9", 52.756, 187.240],
+    ["M9", 41.876, 237.240], ["M9", 47.316, 237.240], ["M9", 52.756, 237.240], ["M9", 90.836, 37.240],
+    ["M9", 96.276, 37.240], ["M9", 101.716, 37.240], ["M9", 90.836, 87.240], ["M9", 96.276, 87.240],
+    ["M9", 101.716, 87.240], ["M9", 90.836, 137.240], ["M9", 96.276, 137.240], ["M9", 101.716, 137.240],
+    ["M9", 90.836, 187.240], ["M9", 96.276, 187.240], ["M9", 101.716, 187.240], ["M9", 90.836, 237.240],
+    ["M9", 96.276, 237.240], ["M9", 101.716, 237.240], ["M9", 139.796, 37.240], ["M9", 145.236, 37.240],
+    ["M9", 150.676, 37.240], ["M9", 139.796, 87.240], ["M9", 145.236, 87.240], ["M9", 150.676, 87.240],
+    ["M9", 139.796, 137.240], ["M9", 145.236, 137.240], ["M9", 150.676, 137.240], ["M9", 139.796, 187.240],
+    ["M9", 145.236, 187.240], ["M9", 150.676, 187.240], ["M9", 139.796, 237.240], ["M9", 145.236, 237.240],
+    ["M9", 150.676, 237.240], ["M9", 188.756, 37.240], ["M9", 194.196, 37.240], ["M9", 199.636, 37.240],
+    ["M9", 188.756, 87.240], ["M9", 194.196, 87.240], ["M9", 199.636, 87.240], ["M9", 188.756, 137.240],
+    ["M9", 194.196, 137.240], ["M9", 199.636, 137.240], ["M9", 188.756, 187.240], ["M9", 194.196, 187.240],
+    ["M9", 199.636, 187.240], ["M9", 188.756, 237.240], ["M9", 194.196, 237.240], ["M9", 199.636, 237.240],
+    ["M9", 237.716, 37.240], ["M9", 243.156, 37.240], ["M9", 248.596, 37.240], ["M9", 237.716, 87.240],
+    ["M9", 243.156, 87.240], ["M9", 248.596, 87.240], ["M9", 237.716, 137.240], ["M9", 243.156, 137.240],
+    ["M9", 248.596, 137.240], ["M9", 237.716, 187.240], ["M9", 243.156, 187.240], ["M9", 248.596, 187.240],
+    ["M9", 237.716, 237.240], ["M9", 243.156, 237.240], ["M9", 248.596, 237.240], ["M9", 292.116, 37.240],
+    ["M9", 297.556, 37.240], ["M9", 292.116, 87.240], ["M9", 297.556, 87.240], ["M9", 292.116, 137.240],
+    ["M9", 297.556, 137.240], ["M9", 292.116, 187.240], ["M9", 297.556, 187.240], ["M9", 292.116, 237.240],
+    ["M9", 297.556, 237.240], ["M9", 341.076, 37.240], ["M9", 346.516, 37.240], ["M9", 351.956, 37.240],
+    ["M9", 341.076, 87.240], ["M9", 346.516, 87.240], ["M9", 351.956, 87.240], ["M9", 341.076, 137.240],
+    ["M9", 346.516, 137.240], ["M9", 351.956, 137.240], ["M9", 341.076, 187.240], ["M9", 346.516, 187.240],
+    ["M9", 351.956, 187.240], ["M9", 341.076, 237.240], ["M9", 346.516, 237.240], ["M9", 351.956, 237.240],
+    ["M9", 390.036, 37.240], ["M9", 395.476, 37.240], ["M9", 400.916, 37.240], ["M9", 390.036, 87.240],
+    ["M9", 395.476, 87.240], ["M9", 400.916, 87.240], ["M9", 390.036, 137.240], ["M9", 395.476, 137.240],
+    ["M9", 400.916, 137.240], ["M9", 390.036, 187.240], ["M9", 395.476, 187.240], ["M9", 400.916, 187.240],
+    ["M9", 390.036, 237.240], ["M9", 395.476, 237.240], ["M9", 400.916, 237.240],
 ]
+
 
 # STRUCTURE
 [[allow]]

@@ -113,6 +113,42 @@ foreach net [$block getNets] {
   }
 }
 
+# TILE SHAPES
+# The tiles' abstracts leave out the vias that stand past their edges and the
+# pins' own wires beside their pins. In the block they are inner shapes like
+# any other, so each tile's copy goes into the blockages.
+set file [open $::env(TILE_SHAPES)]
+set tile_shapes [lmap line [split [string trim [read $file]] \n] {
+  if {[string match #* $line]} continue
+  set line
+}]
+close $file
+set tile_obstructions [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] ne $tile_master} {
+    continue
+  }
+  set box [$inst getBBox]
+  set height [expr {[$master getHeight] / double($dbu)}]
+  set width [expr {[$master getWidth] / double($dbu)}]
+  set x0 [expr {[$box xMin] / double($dbu)}]
+  set y0 [expr {[$box yMin] / double($dbu)}]
+  set flip_x [expr {[$inst getOrient] in {MY R180}}]
+  set flip_y [expr {[$inst getOrient] in {MX R180}}]
+  foreach shape $tile_shapes {
+    lassign $shape layer x1 y1 x2 y2
+    if {$flip_x} {
+      lassign [list [expr {$width - $x2}] [expr {$width - $x1}]] x1 x2
+    }
+    if {$flip_y} {
+      lassign [list [expr {$height - $y2}] [expr {$height - $y1}]] y1 y2
+    }
+    dict lappend tile_obstructions $layer [format "RECT %.4f %.4f %.4f %.4f ;" \
+      [expr {$x0 + $x1}] [expr {$y0 + $y1}] [expr {$x0 + $x2}] [expr {$y0 + $y2}]]
+  }
+}
+
 # REWRITE
 proc rect_line {indent box} {
   format "%sRECT %.4f %.4f %.4f %.4f ;" $indent {*}[lmap value $box { expr {double($value) / $::dbu} }]
@@ -142,6 +178,12 @@ foreach line $lines {
       if {$strip_layer ni $written && [dict exists $strip_shapes $strip_layer]} {
         puts $output "    LAYER $strip_layer ;"
         write_strip $output $strip_layer "      "
+      }
+    }
+    dict for {tile_layer rects} $tile_obstructions {
+      puts $output "    LAYER $tile_layer ;"
+      foreach rect $rects {
+        puts $output "      $rect"
       }
     }
     set section ""
