@@ -113,6 +113,9 @@ def build_cases():
         "reset": ((table_a, 6), (table_b, 5),
                   [noisy_frame(CARRIER_A, 800), noisy_frame(CARRIER_B, 900),
                    noisy_frame(CARRIER_A, 1000)]),
+        "continuous": ((table_a, 6), (table_b, 5),
+                       [noisy_frame(CARRIER_A, 1100), noisy_frame(CARRIER_B, 1200),
+                        noisy_frame(CARRIER_A, 1300)]),
     }
 
 
@@ -162,7 +165,7 @@ def generate(window, out_dir, cases):
             for p, llrs in enumerate(model.frame_llrs(passes), start=1):
                 write_hex(f"{prefix}_ext{p}.hex", model.beats(llrs, 6), 12)
 
-        print(f"w{window} {name:9s} frames {len(frames)}  largest compare {stats.largest_compare}"
+        print(f"w{window} {name:10s} frames {len(frames)}  largest compare {stats.largest_compare}"
               f"  relative {stats.largest_relative}  extrinsic {stats.largest_extrinsic}")
 
 
