@@ -148,6 +148,16 @@ this table.
      - 0
      - 3,411.4
      - ``signoff-w24.rst``
+   * - W = 24 tile sign-off, with ``--record``
+     - tile
+     - sign-off, PASS
+     - +25.7
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 3,411.4
+     - ``signoff-w24.rst``
    * - W = 24 top
      - top
      - route
@@ -156,6 +166,16 @@ this table.
      - +10.8
      - 0
      - 0 router markers
+     - 4,632.6
+     - ``signoff-w24.rst``
+   * - W = 24 top sign-off, with ``--record``
+     - top
+     - sign-off, PASS
+     - +58.2
+     - 0
+     - +10.3
+     - 0
+     - 0
      - 4,632.6
      - ``signoff-w24.rst``
    * - W = 24 flat timing

@@ -15,20 +15,20 @@ siso_tile,setup_slack_ns,0.025739
 siso_tile,synth_cells,17488
 siso_tile,timed_endpoints,19164
 siso_tile,wire_length_um,103255
-siso_top,bench_cycles,3263
-siso_top,bench_end_to_end_steps_per_cycle,6.51
+siso_top,bench_cycles,3319
+siso_top,bench_end_to_end_steps_per_cycle,6.415
 siso_top,bench_stall_latency_cycles,4
-siso_top,bench_steps_per_cycle,7.532
-siso_top,cell_area_um2,4773.51
-siso_top,core_area_um2,92089.9
-siso_top,die_area_um2,93443.5
+siso_top,bench_steps_per_cycle,7.405
+siso_top,cell_area_um2,4632.63
+siso_top,core_area_um2,102101
+siso_top,die_area_um2,103532
 siso_top,excepted_endpoints,1236
 siso_top,exceptions,14
-siso_top,hold_slack_ns,0.009979
+siso_top,hold_slack_ns,0.010251
 siso_top,max_delays_ns,11.176
 siso_top,period_ns,1.176
-siso_top,power_mw,103.761
-siso_top,setup_slack_ns,0.104464
-siso_top,synth_cells,13900
-siso_top,timed_endpoints,34214
-siso_top,wire_length_um,556353
+siso_top,power_mw,106.663
+siso_top,setup_slack_ns,0.058187
+siso_top,synth_cells,13899
+siso_top,timed_endpoints,34230
+siso_top,wire_length_um,582054
