@@ -150,14 +150,15 @@ Window length of 24
 -------------------
 
 The change of ``WINDOW`` from 16 to 24, with the removal of ``stp_slot`` and
-the fifth scan chain of each tile, was reviewed by one reviewer who read only
-the specification and the change. The reviewer worked the 8-step last window,
+the fifth scan chain of each tile, was reviewed by two reviewers apart, each
+of whom read only the specification and the change. They worked the 8-step
+last window,
 the seam bubble, the window buffer's address direction and the boundary
 memory at 22 windows through the specification, ran the model and the bench
-at W = 16, 17, 20, 21, 23 and 24, and drove a single tile from the tile
-interface against the model at W = 16, 17, 21, 23 and 24, with seams between
-every pass number, different tables and scales on each side, 0 to 5 idle
-periods and random stalls. The reviewer found no fault in the RTL.
+at every W from 16 to 24, and drove a single tile from the tile interface
+against the model at W = 16, 17, 21, 23 and 24, with seams between every pass
+number, different tables and scales on each side, 0 to 5 idle periods and
+random stalls. Neither found a fault in the RTL, and both found W1 and W2.
 
 .. list-table::
    :header-rows: 1
@@ -192,7 +193,23 @@ periods and random stalls. The reviewer found no fault in the RTL.
      - medium
      - None needed in the design. The tile was driven through both seams
        and matched the model.
-     - ``test=continuous``
+     - ``test=seam`` (its three-frame part, also ``test=continuous``)
+   * - W4
+     - The seam case runs slot 1 at scale 0, so a fault in slot 1's table or
+       scale copy at a seam shows only where the workload case has a seam
+       from slot 1 to slot 0.
+     - low
+     - None needed in the design. The three-frame case runs scales 6 and 5
+       on the two slots across seams in both directions.
+     - ``test=seam`` (its three-frame part)
+   * - W5
+     - Case files existed only for W = 16, 20 and 24, whose window counts are
+       all even. A buffer direction that toggled by window index would fail
+       only at an odd count, so no run could catch it.
+     - low
+     - Case files for W = 17 (31 windows, a last window of 2 steps) are
+       generated beside the others.
+     - ``WINDOW=17 bash tb/run.sh``
 
 Checked and found sound: the 8-step last window (forward idle for 16 cycles,
 backward run in the first 8 cycles of the next period, LLR latency of

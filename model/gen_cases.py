@@ -171,7 +171,7 @@ def generate(window, out_dir, cases):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--window", type=int, nargs="+", default=[16, 20, 24])
+    parser.add_argument("--window", type=int, nargs="+", default=[16, 17, 20, 24])
     parser.add_argument("--out", default=os.path.join(
         os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
     args = parser.parse_args()
