@@ -60,7 +60,7 @@ ci-early-top: ci-synth-top
 
 # PROJECT TARGETS
 ci-floorplan-tile: ci-place-tile
-	python3 scripts/check_floorplan.py --level siso_tile --def $(TILE_PLACED) --settings flow/siso_tile/settings.tcl
+	python3 scripts/check_floorplan.py --level siso_tile --stage placed --def $(TILE_PLACED) --settings flow/siso_tile/settings.tcl
 	$(ci_passed)
 
 # The early abstract also stops on an illegal cell or a loose supply pin in

@@ -45,8 +45,8 @@ def listing(values, limit=6):
 
 
 class Floorplan:
-    def __init__(self, design, library, settings):
-        self.design, self.library, self.settings = design, library, settings
+    def __init__(self, design, library, settings, stage="routed"):
+        self.design, self.library, self.settings, self.stage = design, library, settings, stage
         self.pin_net, self.driver = {}, {}
         for net, pins in design.nets.items():
             for owner, pin in pins:
@@ -101,8 +101,20 @@ class Floorplan:
             if not master.is_physical or master.is_tap:
                 used += master.width * master.height
         share = 100 * used / core
+        where = f"of the {x1 - x0:.1f} x {y1 - y0:.1f} um core (target {TILE_UTILIZATION_PCT:g} +- {TILE_UTILIZATION_SPAN:g} routed)"
+        if self.stage == "placed":
+            # The target is the routed share. A placed layout is held to it
+            # with the growth that the settings expect from the clock tree on.
+            growth = self.settings.get("ROUTED_GROWTH")
+            try:
+                growth = float(growth)
+            except (TypeError, ValueError):
+                return False, f"{share:.1f}% placed {where}; the settings give no ROUTED_GROWTH to judge it by"
+            expected = share + growth
+            met = abs(expected - TILE_UTILIZATION_PCT) <= TILE_UTILIZATION_SPAN
+            return met, f"{share:.1f}% placed, {expected:.1f}% with the expected growth of {growth:g} points, {where}"
         met = abs(share - TILE_UTILIZATION_PCT) <= TILE_UTILIZATION_SPAN
-        return met, f"{share:.1f}% of the {x1 - x0:.1f} x {y1 - y0:.1f} um core (target {TILE_UTILIZATION_PCT:g} +- {TILE_UTILIZATION_SPAN:g})"
+        return met, f"{share:.1f}% {where}"
 
     # PINS
     def pins_on(self, wanted):
@@ -390,6 +402,7 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="LEF beyond the platform's, such as a hardened tile")
     parser.add_argument("--rules", help="comma-separated subset; the rest are reported as not judged")
     parser.add_argument("--pending", default="signoff/pending", help="open items; 'none' reads no list")
+    parser.add_argument("--stage", choices=("placed", "routed"), default="routed", help="the layout's last stage")
     args = parser.parse_args()
 
     verdicts = Verdicts(args.pending, f"{args.level} floorplan")
@@ -405,7 +418,7 @@ def main():
     if design.die is None:
         print(f"ERROR {args.level}: {args.def_file} has no DIEAREA")
         return 2
-    plan = Floorplan(design, library, settings)
+    plan = Floorplan(design, library, settings, args.stage)
     chosen = args.rules.split(",") if args.rules else list(RULES[args.level])
     unknown = [rule for rule in chosen if rule not in RULES[args.level]]
     if unknown:

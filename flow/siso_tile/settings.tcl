@@ -17,6 +17,10 @@ set IO_PLACER_V M5
 set PORT_BUFFER_CELL BUFx3_ASAP7_75t_L
 
 # PLACEMENT
+# Utilization that the clock tree, hold and repair buffers add after placement,
+# in points: 2.3 on the routed tile at W = 24. The placed tile is held to the
+# routed target with it.
+set ROUTED_GROWTH 2.5
 # A density just over the placed share spreads the cells over the whole core.
 # At 0.65 the pins pulled the logic north and left the south rows empty.
 set PLACE_DENSITY 0.60
