@@ -131,6 +131,15 @@ four-state reset simulation passed its 183 checks on RTL and netlists, and
 every floorplan, scan and SLVT target passed, the tile's routed utilization
 of 58.4% included.
 
+Clean rebuild
+-------------
+
+``make signoff`` in a clean checkout of commit 0ce6e41, with ``THREADS=8``,
+rebuilt both levels to GDS with the same layouts (the routed tile DEF was
+byte for byte the one above) and gave SIGNOFF PASS at siso_tile (27 passed,
+record within its 2%) and siso_top (30 passed), and flat timing, scan shift,
+reset simulation and the target checks passed.
+
 Not judged: the SRAMs have only their kit views, with typical timing, so every
 figure that crosses an SRAM pin is an estimate. The DRC deck ran on a sample
 of the die's windows, as sign-off draws them.
