@@ -188,6 +188,16 @@ this table.
      - 0
      - tile 3,411.4, top 4,632.6
      - ``signoff-w24.rst``
+   * - clean-checkout ``make signoff``, commit 9df9be9
+     - tile and top
+     - sign-off, PASS at both levels; own checks and ``make handoff`` pass
+     - tile +25.7, top +58.2
+     - 0
+     - tile +9.7, top +10.3
+     - 0
+     - 0
+     - tile 3,411.4, top 4,632.6
+     - ``signoff-w24.rst``
    * - W = 24 flat timing
      - tile and top
      - routed netlists and parasitics

@@ -138,7 +138,9 @@ Clean rebuild
 rebuilt both levels to GDS with the same layouts (the routed tile DEF was
 byte for byte the one above) and gave SIGNOFF PASS at siso_tile (27 passed,
 record within its 2%) and siso_top (30 passed), and flat timing, scan shift,
-reset simulation and the target checks passed.
+reset simulation and the target checks passed. A second clean checkout, of
+commit 9df9be9, gave the same verdicts, and ``make handoff`` in it collected
+every view into ``build/handoff`` with its manifest.
 
 Not judged: the SRAMs have only their kit views, with typical timing, so every
 figure that crosses an SRAM pin is an estimate. The DRC deck ran on a sample
