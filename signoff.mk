@@ -46,3 +46,22 @@ pictures: $(BUILD)/siso_tile/final.def $(BUILD)/siso_top/final.def
 	QT_QPA_PLATFORM=offscreen LEF_FILES='$(LEF_FILES)' MACRO_LEF_FILES='$(siso_top_MACRO_LEFS)' \
 	    PICTURE_DEF=$(BUILD)/siso_top/final.def PICTURE=doc/images/siso_top.png PICTURE_WIDTH=900 \
 	    openroad -no_init -exit flow/siso_top/picture.tcl > $(BUILD)/pictures_top.log 2>&1
+
+# Placed cell density of both levels: heat map pictures beside the layout
+# pictures, and tables of the density of each region in the build's reports.
+.PHONY: density
+
+density: $(BUILD)/siso_tile/place.def $(BUILD)/siso_top/place.def
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen LEF_FILES='$(LEF_FILES)' DENSITY_DEF=$(BUILD)/siso_tile/place.def \
+	    DENSITY_PICTURE=doc/images/siso_tile_density.png PICTURE_WIDTH=700 \
+	    DENSITY_REPORT=$(BUILD)/siso_tile/reports/place_density.rpt DENSITY_CSV=$(BUILD)/siso_tile/reports/place_density.csv \
+	    openroad -no_init -exit flow/density.tcl > $(BUILD)/density_tile.log 2>&1 \
+	    || { tail -20 $(BUILD)/density_tile.log; exit 1; }
+	QT_QPA_PLATFORM=offscreen LEF_FILES='$(LEF_FILES)' MACRO_LEF_FILES='$(siso_top_MACRO_LEFS)' \
+	    DENSITY_DEF=$(BUILD)/siso_top/place.def DENSITY_PICTURE=doc/images/siso_top_density.png \
+	    DENSITY_PICTURE_DIR=doc/images PICTURE_WIDTH=900 \
+	    DENSITY_REPORT=$(BUILD)/siso_top/reports/place_density.rpt DENSITY_CSV=$(BUILD)/siso_top/reports/place_density.csv \
+	    openroad -no_init -exit flow/density.tcl > $(BUILD)/density_top.log 2>&1 \
+	    || { tail -20 $(BUILD)/density_top.log; exit 1; }
+	@cat $(BUILD)/siso_tile/reports/place_density.rpt $(BUILD)/siso_top/reports/place_density.rpt
