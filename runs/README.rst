@@ -208,3 +208,23 @@ this table.
      -
      -
      - ``signoff-w24.rst``
+   * - release 1.0, clean-checkout ``make signoff``, commit 7a51e74
+     - tile and top
+     - sign-off, PASS at both levels; own checks pass
+     - tile +25.7, top +58.2
+     - 0
+     - tile +9.7, top +10.3
+     - 0
+     - 0
+     - tile 3,411.4, top 4,632.6
+     - ``release-1.0.rst``
+   * - release 1.0, ``signoff run --release``, commit 7a51e74
+     - tile and top
+     - release sign-off, PASS at both levels; ``make handoff`` passes
+     - tile +25.7, top +58.2
+     - 0
+     - tile +9.7, top +10.3
+     - 0
+     - 0
+     - tile 3,411.4, top 4,632.6
+     - ``release-1.0.rst``

@@ -12,9 +12,11 @@ The signed-off tile at W = 16 left the south quarter of its core nearly empty,
 with the logic piled against the pin edge. Its placement density of 0.65 let
 the placer pack 58% of cells into about 89% of the core, and the pull of the
 504 north-edge pins did the rest. At 0.60, just over the placed share of
-56%, the cells cover the whole core, and the window buffer and the backward
-side fill the south rows. The router reported no violation in either run. We
-judged this from the layout picture of each run, not from a density map.
+56%, the cells spread over the core but for bands about 4 um deep along its
+south and west edges, and the window buffer and the backward side fill the
+south rows above that band. The router reported no violation in either run.
+We first judged this from the layout picture of each run; the density map
+and its figures below came later, with release 1.0.
 
 Hold buffers
 ------------
@@ -94,6 +96,71 @@ less: 92.286 x 63.720 um, 58.4% routed.
      - 0
      - 0
 
-Not done: a placement density map or a guide that moves the window buffer
-and the ACS units away from the pin edge. The spread placement left neither
-half above the target density in the picture, so no guide was needed.
+Placed density
+--------------
+
+``make density`` reads the placed DEF and writes the heat map
+``doc/images/siso_tile_density.png`` (bins of 4 um) and a table of the
+standard-cell area over the row area of each region, taps counted apart.
+The figures are from the placed layout of the release run
+(``release-1.0.rst``), whose placement summary equals run 2's (18,694
+cells, 56.1%).
+
+.. image:: ../doc/images/siso_tile_density.png
+   :width: 500
+   :alt: placement density of the placed tile, bins of 4 um
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Cells
+     - Taps
+   * - whole core (92.286 x 63.720 um)
+     - 55.7%
+     - 0.4%
+   * - south-west quarter
+     - 53.7%
+     - 0.4%
+   * - south-east quarter
+     - 55.7%
+     - 0.5%
+   * - north-west quarter
+     - 57.0%
+     - 0.4%
+   * - north-east quarter
+     - 56.3%
+     - 0.5%
+   * - south band, 4 um (15 rows)
+     - 36.1%
+     - 0.4%
+   * - west band, 4 um
+     - 34.4%
+     - 2.7%
+   * - core without the two bands
+     - 57.9%
+     - 0.3%
+
+The quarters lie within 2.1 points of the core's 55.7%; none is above the
+placement density of 0.60.
+
+The empty rows along the south edge are cells that the placer did not spread
+to the edge. The tile's floorplan has no placement blockage, halo, region or
+padding, and the only fixed cells in those rows are the taps and row-end
+cells (0.4 to 0.6% of each row). The lowest row holds 1.5% of cells, the
+next eight rows (to 2.43 um) 18 to 52%, the next five 38 to 49%, and from
+about 4 um up the rows hold the core's mean. Along the west edge, the first
+micrometre holds the row-end tap column (10.8%) and 3.5% of cells, the
+second 27%, the third 49% and the fourth 58%. In the routed layout these bands hold fill and decap
+cells, the grey edge of the layout picture. The two bands are about a tenth
+of the row area, and the rest of the core holds 57.9%.
+
+Global route in the release run (route stage log): no overflow on any layer
+(0 horizontal, 0 vertical), 18.4% of the routing resources used overall and
+22.9% on M4, the busiest layer. The tightest area, (26.2, 17.1) to (28.5,
+19.4) um in the south-west quarter, is at 75% of what detailed routing can
+fill, and no part of the tile is above 100%.
+
+Not done: a guide that moves the window buffer and the ACS units away from
+the pin edge. No quarter is above the target density, so no guide was
+needed.
