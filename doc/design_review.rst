@@ -223,3 +223,83 @@ scan port wiring. Lint also showed that the boundary unit's last tile
 elaborates a read of bits 719 to 640 of the boundary word in a branch that
 is never taken, since tile 7 starts its last window from equal metrics.
 Nothing there reaches a register.
+
+Release 1.1: symmetric extrinsic saturation
+-------------------------------------------
+
+Release 1.1 clips the extrinsic output at -31 instead of -32 and is made as an
+ECO on the routed 1.0 layout. The rows below list what the change could break
+and the run or check that answers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A -32 could still reach ``llr_data`` through another path, such as an
+       entry of the reversal buffer that is read before it is written, or a
+       second driver of the buffer's write data.
+     - high
+     - None needed. The reversal buffer is written only from the extrinsic
+       unit's output, and every read follows the write of the same window.
+       The ECO changes bit 0 ahead of the buffer, so every entry takes the
+       new value.
+     - ``test=saturation`` counts -32 at every tile output, and every other
+       run compares every output with the 1.1 model. The routed 1.1 tile is
+       proved against the 1.1 RTL (sign-off ``rtl`` and ``equiv``).
+   * - E2
+     - The n = 0 end: a scale of 0 must still give 0 for every input, also
+       for the largest negative X.
+     - low
+     - None needed. Y = floor(4 / 8) = 0 never reaches the clip.
+     - The model's tests at n = 0, and the bench runs whose slots use scale 0
+       (``test=seam``).
+   * - E3
+     - The n = 7 end: Y reaches -1445 before the clip, so a fault in the
+       compare on the wide value could let a large magnitude wrap.
+     - medium
+     - None needed. The compare is made on the full 14-bit rounded value,
+       as in 1.0.
+     - ``test=saturation`` drives Y to -33, -32 and -31 at n = 1 and at
+       n = 7, and then runs the extremes frames, which drive the largest
+       magnitudes.
+   * - E4
+     - Scan and reset: new cells could break a chain or bring an unknown into
+       a register after reset.
+     - medium
+     - None needed. The ECO adds three combinational gates and no register,
+       so the chains and the reset values are those of 1.0.
+     - Scan shift simulation through all 48 chains and the four-state reset
+       simulation on the 1.1 layouts. Sign-off ``frozen`` holds the clock
+       tree and its sinks to 1.0.
+   * - E5
+     - The tile's output timing: the new gates lengthen a path inside the
+       tile, and a change in the tile's timing views would reach the top's
+       budgets.
+     - medium
+     - None needed. The gates sit between the extrinsic registers and the
+       reversal buffer's word registers, a path inside the tile with over
+       160 ps of slack after the ECO. ``llr_data`` still leaves from its own
+       output registers.
+     - Tile sign-off ``slack``, the ECO stage's report of the changed path,
+       and flat timing through the hierarchy on the 1.1 layouts.
+   * - E6
+     - The a priori input must still accept -32 from the decoder, since the
+       change is to the output range only.
+     - medium
+     - None needed. The input path is unchanged.
+     - The model's tests with a priori -32, and the extremes frames inside
+       ``test=saturation``.
+   * - E7
+     - The sign-off bench takes at most 12 runs, so the new run could not be
+       added beside the others.
+     - low
+     - In the 1.1 bench ``test=saturation`` takes the place of
+       ``test=extremes`` and runs the extremes frames after its own, from
+       both resets. ``make eco-bench`` runs all 13 runs, extremes alone too.
+     - ``test=saturation``, ``make eco-bench``

@@ -34,9 +34,12 @@ All signed values are two's complement.
    * - channel sample r
      - 8 bits, signed
      - -128 to 127
-   * - a priori and extrinsic LLR
-     - 6 bits, signed, saturating
+   * - a priori LLR
+     - 6 bits, signed
      - -32 to 31
+   * - extrinsic LLR
+     - 6 bits, signed, saturating
+     - -31 to 31 (release 1.0: -32 to 31)
    * - channel tap h0 to h3
      - 9 bits, signed
      - -256 to 255
@@ -156,10 +159,28 @@ step).
 4. Extrinsic: X = APP - La. The a priori term of the branch metrics cancels
    exactly, so X lies in -1651 to 1651.
 5. Scaling: Y = floor((X n + 4) / 8), which is X n / 8 rounded half up.
-6. Output: Y saturated to -32 to 31.
+6. Output: Y saturated to -31 to 31.
 
 With n = 0 every output is 0. With n = 7 the largest magnitude before
 saturation is 1445.
+
+The output range changed between releases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Extrinsic output range
+   * - 1.0
+     - -32 to 31
+   * - 1.1
+     - -31 to 31
+
+With -32 in the range, the output set is not closed under negation. A
+consumer that takes the LLR as a sign and a 5-bit magnitude overflows on -32,
+and a strong decision for one gets one step more magnitude than a strong
+decision for zero. Release 1.1 therefore clips at -31. The a priori input
+still accepts -32 to 31, and rounding is unchanged.
 
 Sliding window
 --------------
