@@ -148,3 +148,5 @@ clean:
 -include signoff.mk
 -include scan.mk reset.mk
 -include handoff.mk
+-include eco/eco.mk
+-include eco/bench.mk

@@ -7,6 +7,7 @@ SIGNOFF_DIR = $(BUILD)/signoff
 
 .PHONY: signoff signoff-tile signoff-top signoff-checks
 
+# Release 1.1 adds its own steps to this target (eco/eco.mk).
 signoff: signoff-top signoff-checks
 
 signoff-tile: finish-tile
@@ -19,7 +20,12 @@ signoff-top: signoff-tile finish-top
 # fails if any did.
 SIGNOFF_CHECKS = flat-timing scan-sim reset-sim target-checks
 
+.PHONY: project-checks
+
 signoff-checks: signoff-top
+	@$(MAKE) --no-print-directory project-checks
+
+project-checks:
 	@failed=0; \
 	for check in $(SIGNOFF_CHECKS); do \
 	    if $(MAKE) --no-print-directory $$check; then echo "PASS  $$check"; \

@@ -1,0 +1,161 @@
+# RELEASE 1.1
+# The 1.0 sources and scripts stay as they are. Release 1.1 is the patches in
+# eco/, applied to a copy of the sources in $(ECO_BUILD), and the ECO stage
+# that changes the routed 1.0 tile.
+ECO_BUILD = $(BUILD)/1.1
+ECO_PATCHES = $(sort $(wildcard eco/rtl/*.patch eco/model/*.patch eco/tb/*.patch))
+ECO_SOURCES = $(sort $(wildcard rtl/*.sv model/*.py tb/*.sv tb/*.f tb/*.sh tb/models/*.sv))
+
+.PHONY: eco-sources
+
+eco-sources: $(ECO_BUILD)/sources.done
+
+$(ECO_BUILD)/sources.stamp: $(ECO_SOURCES) $(ECO_PATCHES) FORCE
+	$(call content_stamp,)
+
+# Each patch applies to the copy, from the project's root, with patch -p1.
+$(ECO_BUILD)/sources.done: $(ECO_BUILD)/sources.stamp
+	@rm -rf $(addprefix $(ECO_BUILD)/,rtl model tb)
+	@mkdir -p $(ECO_BUILD)
+	@cp -r rtl model tb $(ECO_BUILD)/
+	@for patch in $(ECO_PATCHES); do \
+	    patch -p1 --no-backup-if-mismatch -s -d $(ECO_BUILD) < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	@echo "1.1 sources in $(ECO_BUILD): $(words $(ECO_PATCHES)) patches"
+	@touch $@
+
+# ECO STAGE
+include tools/eco.mk
+
+# The 1.1 levels are built by make itself, with BUILD at the 1.1 folder and
+# ECO_FROM at the 1.0 build. There the tile's routed database comes from the
+# ECO script on the routed 1.0 tile, and the top's from the routed 1.0 top
+# unchanged; finish, views and GDS are the levels' own stages.
+ifdef ECO_FROM
+
+$(BUILD)/siso_tile/eco.stamp: $(ECO_FROM)/siso_tile/route.odb eco/siso_tile/eco.tcl $(siso_tile_ROUTE_TCL) \
+    $(siso_tile_SDC) $(LAYOUT_INPUTS) FORCE
+	$(call content_stamp,$(LAYOUT_SETTINGS) $(FAST_LIB_FILES))
+
+$(BUILD)/siso_tile/route.odb: $(BUILD)/siso_tile/eco.stamp
+	@mkdir -p $(@D)/reports
+	@echo "eco/siso_tile/eco.tcl > $(@D)/eco.log"
+	@ECO_START_DB=$(ECO_FROM)/siso_tile/route.odb $(call level_environment,siso_tile) \
+	    $(call layout_script,eco/siso_tile/eco.tcl,$(@D)/eco.log)
+	@cat $(@D)/reports/eco_summary.rpt
+
+$(BUILD)/siso_top/route.odb: $(ECO_FROM)/siso_top/route.odb $(BUILD)/siso_top/tile_shapes.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The south pins are those of 1.0, whose pin stage wrote the table.
+handoff: $(PIN_TABLE)
+
+$(PIN_TABLE): $(ECO_FROM)/siso_top/reports/south_pins.rst
+	@mkdir -p $(@D)
+	cp $< $@
+
+else
+
+# The top's routed database is the 1.0 one, so the stages before it are never
+# made for 1.1.
+ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) ECO_FROM=$(BUILD) THREADS=$(THREADS) \
+    RTL_FILES='$(ECO_BUILD)/rtl/siso_pkg.sv $(filter-out %/siso_pkg.sv,$(sort $(subst rtl/,$(ECO_BUILD)/rtl/,$(wildcard rtl/*.sv))))' \
+    RESET_NETLISTS='$(ECO_BUILD)/siso_tile/final.v $(ECO_BUILD)/siso_top/final.v' -o $(ECO_BUILD)/siso_top/route.stamp
+
+.PHONY: eco-tile eco-top handoff-1.1
+
+eco-tile: eco-sources route-tile
+	$(ECO_MAKE) synth-tile finish-tile
+
+eco-top: eco-tile route-top
+	$(ECO_MAKE) synth-top finish-top
+
+handoff-1.1: eco-top
+	$(ECO_MAKE) handoff
+
+# TILE ABSTRACT
+# The top keeps its 1.0 layout, so the 1.1 tile must show the top the same
+# size and pins, and may block more area only where no wire of the top lies.
+.PHONY: abstract-check-1.1 abstract-check-broken
+
+abstract-check-1.1: eco-top
+	python3 scripts/compare_abstract.py --start $(BUILD)/siso_tile/siso_tile.lef \
+	    --new $(ECO_BUILD)/siso_tile/siso_tile.lef --parent $(ECO_BUILD)/siso_top/final.def
+
+# The check is shown to fail on a copy of the 1.1 abstract with the first pin
+# moved by one track and M3 blocked over the whole tile.
+abstract-check-broken: eco-top
+	@mkdir -p $(ECO_BUILD)/broken
+	awk '/^  PIN / { pin = 1 } \
+	     pin && !moved && $$1 == "RECT" { $$2 = sprintf("%.4f", $$2 + 0.036); $$4 = sprintf("%.4f", $$4 + 0.036); moved = 1 } \
+	     /^  OBS/ { print; print "    LAYER M3 ;"; print "      RECT 0 0 92.286 63.72 ;"; next } { print }' \
+	    $(ECO_BUILD)/siso_tile/siso_tile.lef > $(ECO_BUILD)/broken/siso_tile.lef
+	@if python3 scripts/compare_abstract.py --start $(BUILD)/siso_tile/siso_tile.lef \
+	    --new $(ECO_BUILD)/broken/siso_tile.lef --parent $(ECO_BUILD)/siso_top/final.def; then \
+	    echo "abstract-check-broken: the broken abstract passed"; exit 1; \
+	else \
+	    echo "abstract-check-broken: the check fails on the broken abstract, as it must"; \
+	fi
+
+# UNCHANGED TOP
+# The sign-off command does not compare a layout with an equal start, so the
+# top's 1.1 layout, netlist and parasitics are compared with 1.0's here.
+TOP_KEPT = final.def final.v siso_top.spef
+
+# $(call compare_top,DIRECTORY) fails where a kept file there differs from 1.0.
+compare_top = for file in $(TOP_KEPT); do \
+    cmp $(BUILD)/siso_top/$$file $(1)/$$file || { echo "FAIL  $(1)/$$file differs from 1.0"; exit 1; }; \
+    done; echo "PASS  $(TOP_KEPT) in $(1) equal 1.0's"
+
+.PHONY: top-unchanged-1.1 top-unchanged-broken
+
+top-unchanged-1.1: eco-top
+	@$(call compare_top,$(ECO_BUILD)/siso_top)
+
+# The comparison is shown to fail on a copy of the 1.1 layout with the first
+# placed cell moved by one site.
+top-unchanged-broken: eco-top
+	@rm -rf $(ECO_BUILD)/broken/siso_top && mkdir -p $(ECO_BUILD)/broken/siso_top
+	@cp $(addprefix $(ECO_BUILD)/siso_top/,$(TOP_KEPT)) $(ECO_BUILD)/broken/siso_top/
+	sed -i '0,/ + PLACED ( [0-9]* /s/ + PLACED ( \([0-9]*\) / + PLACED ( \1054 /' $(ECO_BUILD)/broken/siso_top/final.def
+	@if ( $(call compare_top,$(ECO_BUILD)/broken/siso_top) ); then \
+	    echo "top-unchanged-broken: the moved cell passed"; exit 1; \
+	else \
+	    echo "top-unchanged-broken: the check fails on the moved cell, as it must"; \
+	fi
+
+# SIGN-OFF
+# After the 1.0 sign-off, the command runs on both 1.1 configurations and the
+# project's checks run on the 1.1 layouts. RELEASE=1 gives the 1.1 runs the
+# release bars. Without -j the steps run in the order given, and under -k the
+# project's checks still run when a sign-off run fails.
+RELEASE_FLAGS = $(if $(RELEASE),--release)
+CHECKS_1.1 = project-checks-1.1 abstract-check-1.1 top-unchanged-1.1
+
+.PHONY: signoff-1.1 signoff-tile-1.1 signoff-top-1.1 signoff-checks-1.1 project-checks-1.1
+
+signoff: signoff-1.1
+
+signoff-1.1: signoff-tile-1.1 signoff-top-1.1 signoff-checks-1.1
+
+signoff-tile-1.1: signoff-checks eco-top
+	signoff run signoff/siso_tile_1.1.toml -j $(SIGNOFF_JOBS) $(RELEASE_FLAGS) --out $(SIGNOFF_DIR)/siso_tile_1.1
+
+signoff-top-1.1: signoff-tile-1.1
+	signoff run signoff/siso_top_1.1.toml -j $(SIGNOFF_JOBS) $(RELEASE_FLAGS) --out $(SIGNOFF_DIR)/siso_top_1.1
+
+signoff-checks-1.1: signoff-checks eco-top
+	@failed=0; \
+	for check in $(CHECKS_1.1); do \
+	    if $(MAKE) --no-print-directory $$check; then echo "PASS  $$check"; \
+	    else echo "FAIL  $$check"; failed=$$((failed + 1)); fi; \
+	done; \
+	[ $$failed -eq 0 ]
+
+# The four-state reset simulation runs on the 1.1 layouts' netlists, since the
+# ECO leaves the synthesized netlist behind.
+project-checks-1.1: eco-top
+	$(ECO_MAKE) project-checks
+
+endif
