@@ -2,21 +2,26 @@
 THREADS ?= 4
 BUILD ?= build
 CI_DIR = $(BUILD)/ci
-CI_STEPS = signoff-tile signoff-top place-tile equivalence-tile early-tile synth-top early-top \
-    floorplan-tile abstract-tile floorplan-top slvt-share target-checks
+CI_SOURCE_STEPS = signoff-tile signoff-top signoff-tile-1.1 signoff-top-1.1 cases-1.1
+CI_FLOW_STEPS = place-tile equivalence-tile early-tile synth-top early-top floorplan-tile abstract-tile \
+    floorplan-top slvt-share target-checks
+CI_STEPS = $(CI_SOURCE_STEPS) $(CI_FLOW_STEPS)
 SIGNOFF_SOURCE_CHECKS = lock,design,bench,mutants,coverage
 TILE_PLACED = $(BUILD)/siso_tile/place.def
 TOP_SYNTH = $(BUILD)/siso_top/synth/netlist.v
 TOP_FLOORPLAN = $(BUILD)/siso_top/pdn.def
 ci_passed = @touch $(CI_DIR)/passed/$(patsubst ci-%,%,$@)
 
-.PHONY: ci ci-steps $(addprefix ci-,$(CI_STEPS)) check-targets-bad
+.PHONY: ci $(addprefix ci-,$(CI_STEPS)) check-targets-bad
 
 # Every step runs under make -k, so a failed step stops only those that
-# depend on it, and these count as failed too.
+# depend on it, and these count as failed too. The source checks run two at a
+# time beside the flow, whose steps share stamps and so run one at a time.
 ci:
 	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)/passed
-	-@$(MAKE) --no-print-directory -k ci-steps
+	-@$(MAKE) --no-print-directory -k -j 2 $(addprefix ci-,$(CI_SOURCE_STEPS)) & \
+	$(MAKE) --no-print-directory -k $(addprefix ci-,$(CI_FLOW_STEPS)); \
+	wait
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	    if [ -e $(CI_DIR)/passed/$$step ]; then echo "PASS  $$step"; passed=$$((passed + 1)); \
@@ -24,8 +29,6 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
-
-ci-steps: $(addprefix ci-,$(CI_STEPS))
 
 # SOURCES
 ci-signoff-tile:
@@ -35,6 +38,24 @@ ci-signoff-tile:
 ci-signoff-top:
 	signoff run signoff/siso_top.toml --only $(SIGNOFF_SOURCE_CHECKS) -j $(THREADS) --out $(CI_DIR)/signoff/siso_top
 	$(ci_passed)
+
+# RELEASE 1.1 SOURCES
+# The 1.1 configurations read the patched copy that make eco-sources writes.
+ci-signoff-tile-1.1: ci-eco-sources
+	signoff run signoff/siso_tile_1.1.toml --only $(SIGNOFF_SOURCE_CHECKS) -j $(THREADS) --out $(CI_DIR)/signoff/siso_tile_1.1
+	$(ci_passed)
+
+ci-signoff-top-1.1: ci-eco-sources
+	signoff run signoff/siso_top_1.1.toml --only $(SIGNOFF_SOURCE_CHECKS) -j $(THREADS) --out $(CI_DIR)/signoff/siso_top_1.1
+	$(ci_passed)
+
+ci-cases-1.1: ci-eco-sources
+	$(MAKE) --no-print-directory eco-model-test eco-cases-check
+	$(ci_passed)
+
+.PHONY: ci-eco-sources
+ci-eco-sources:
+	$(MAKE) --no-print-directory eco-sources
 
 # TILE THROUGH GLOBAL PLACEMENT
 ci-place-tile:
