@@ -154,8 +154,14 @@ signoff-checks-1.1: signoff-checks eco-top
 	[ $$failed -eq 0 ]
 
 # The four-state reset simulation runs on the 1.1 layouts' netlists, since the
-# ECO leaves the synthesized netlist behind.
+# ECO leaves the synthesized netlist behind. Each check is its own call, as
+# make hands -o to no deeper call.
 project-checks-1.1: eco-top
-	$(ECO_MAKE) project-checks
+	@failed=0; \
+	for check in $(SIGNOFF_CHECKS); do \
+	    if $(ECO_MAKE) $$check; then echo "PASS  $$check (1.1)"; \
+	    else echo "FAIL  $$check (1.1)"; failed=$$((failed + 1)); fi; \
+	done; \
+	[ $$failed -eq 0 ]
 
 endif
