@@ -73,11 +73,13 @@ max = 3
 # Without the RTL patch the 1.1 sources hold the 1.0 extrinsic unit. The ECO'd
 # netlist must then fail its proof, and the 1.1 bench its first -32.
 [[fault]]
+name = "eco_netlist_against_1.0_rtl"
 patch = "tests/cases/faults/eco_without_rtl_patch.patch"
 build = "make eco-sources"
 fails = "rtl"
 
 [[fault]]
+name = "bench_1.1_on_1.0_rtl"
 patch = "tests/cases/faults/eco_without_rtl_patch.patch"
 build = "make eco-sources"
 fails = "bench"
