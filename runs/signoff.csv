@@ -15,6 +15,22 @@ siso_tile,setup_slack_ns,0.025739
 siso_tile,synth_cells,17488
 siso_tile,timed_endpoints,19164
 siso_tile,wire_length_um,103255
+siso_tile_1.1,bench_cycles,3319
+siso_tile_1.1,bench_end_to_end_steps_per_cycle,6.415
+siso_tile_1.1,bench_stall_latency_cycles,4
+siso_tile_1.1,bench_steps_per_cycle,7.405
+siso_tile_1.1,cell_area_um2,3411.73
+siso_tile_1.1,core_area_um2,5880.46
+siso_tile_1.1,die_area_um2,5880.46
+siso_tile_1.1,excepted_endpoints,0
+siso_tile_1.1,exceptions,2
+siso_tile_1.1,hold_slack_ns,0.00972
+siso_tile_1.1,period_ns,1.176
+siso_tile_1.1,power_mw,6.90262
+siso_tile_1.1,setup_slack_ns,0.02574
+siso_tile_1.1,synth_cells,17466
+siso_tile_1.1,timed_endpoints,19164
+siso_tile_1.1,wire_length_um,103263
 siso_top,bench_cycles,3319
 siso_top,bench_end_to_end_steps_per_cycle,6.415
 siso_top,bench_stall_latency_cycles,4
@@ -32,3 +48,20 @@ siso_top,setup_slack_ns,0.058187
 siso_top,synth_cells,13899
 siso_top,timed_endpoints,34230
 siso_top,wire_length_um,582054
+siso_top_1.1,bench_cycles,3319
+siso_top_1.1,bench_end_to_end_steps_per_cycle,6.415
+siso_top_1.1,bench_stall_latency_cycles,4
+siso_top_1.1,bench_steps_per_cycle,7.405
+siso_top_1.1,cell_area_um2,4632.63
+siso_top_1.1,core_area_um2,102101
+siso_top_1.1,die_area_um2,103532
+siso_top_1.1,excepted_endpoints,1236
+siso_top_1.1,exceptions,14
+siso_top_1.1,hold_slack_ns,0.010251
+siso_top_1.1,max_delays_ns,11.176
+siso_top_1.1,period_ns,1.176
+siso_top_1.1,power_mw,106.602
+siso_top_1.1,setup_slack_ns,0.058187
+siso_top_1.1,synth_cells,13899
+siso_top_1.1,timed_endpoints,34230
+siso_top_1.1,wire_length_um,582054
