@@ -74,6 +74,15 @@ eco-top: eco-tile route-top
 handoff-1.1: eco-top
 	$(ECO_MAKE) handoff
 
+# The cells that the ECO added and their wires, for the documents.
+.PHONY: eco-picture
+
+eco-picture: eco-tile
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen LEF_FILES='$(LEF_FILES)' PICTURE_DEF=$(ECO_BUILD)/siso_tile/final.def \
+	    PICTURE=doc/images/siso_tile_1.1_eco.png openroad -no_init -exit eco/siso_tile/picture.tcl \
+	    > $(ECO_BUILD)/eco_picture.log 2>&1 || { tail -20 $(ECO_BUILD)/eco_picture.log; exit 1; }
+
 # TILE ABSTRACT
 # The top keeps its 1.0 layout, so the 1.1 tile must show the top the same
 # size and pins, and may block more area only where no wire of the top lies.
