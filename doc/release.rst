@@ -1,12 +1,70 @@
+Releases
+========
+
+The block has two releases. Release 1.1 is the current one.
+
+Release 1.1
+-----------
+
+Release 1.1 clips the extrinsic output at -31 instead of -32, so that the
+output set is closed under negation (``doc/specification.rst``, Extrinsic
+LLR). Nothing else changes at the ports: the a priori input still accepts
+-32 to 31, a scale of 0 still gives 0, and rounding is as before.
+
+It was made as an ECO on the routed 1.0 layout. Three gates were added to the
+tile ahead of the buffer of result bit 0, in free sites, with no cell of 1.0
+moved, and only the nine nets whose pins changed were routed again. The tile
+keeps its pins, outline and clock tree, and the top keeps its own cells,
+clock tree and wires, with the 1.1 tile in its GDS. The sources of 1.1 are
+the patches and scripts under ``eco/``, which make applies to a copy of the
+1.0 sources in ``build/1.1``.
+
+Status
+~~~~~~
+
+Release 1.1 is commit 7d72c1c. In a clean checkout of it, with an empty build
+folder and ``THREADS=8``, ``make -k signoff RELEASE=1`` rebuilt 1.0 and
+passed its sign-off and checks again, made the ECO and both 1.1 levels, and
+ran the sign-off command with ``--release`` on both 1.1 configurations:
+
+- ``siso_tile_1.1``: SIGNOFF PASS, with ``frozen`` (3 cells added, none
+  moved, removed or resized, 9 nets rerouted), ``equiv`` and ``rtl``
+  judged, and the two faults that put the 1.0 RTL behind the 1.1 layout
+  and bench caught. The tile of 1.1 is signed off.
+- ``siso_top_1.1``: SIGNOFF FAIL on the open items alone, its ``[frozen]``
+  table and the two goals on its figures, which ``signoff/pending`` lists
+  as a tool limit. Every other check passed, the levels check on the 1.1
+  tile's run among them. The top of 1.1 is not signed off.
+- Flat timing, scan shift through all 48 chains, the four-state reset
+  simulation on the routed netlists, every target check, the abstract check
+  and the byte comparison of the top passed on the 1.1 layouts.
+- ``make handoff-1.1`` built the 1.1 hand-off views with their manifest.
+
+The verdict lines, the figures and the manifest are in
+``runs/release-1.1.rst``. Later commits change only run records and
+documents.
+
+Known limits of 1.1
+~~~~~~~~~~~~~~~~~~~
+
+- The top's ``[frozen]`` table is not judged by the sign-off command, which
+  refuses a start equal to the final layout (``signoff/pending``). The top's
+  DEF, netlist and SPEF are byte-identical to 1.0's
+  (``make top-unchanged-1.1``), and the 1.1 tile's abstract shows the top the
+  same size and pins (``make abstract-check-1.1``).
+- The sign-off bench holds 12 runs, so the 1.1 bench runs the extremes
+  frames inside ``test=saturation``.
+- The limits of 1.0 below hold for 1.1 too.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 is the first hand-off of the detector to chip integration: the
 block ``siso_top`` with its eight ``siso_tile`` copies at W = 24, on the fixed
 outlines of 414.990 x 249.480 um (block) and 92.286 x 63.720 um (tile).
 
 Status
-------
+~~~~~~
 
 Release 1.0 is commit 7a51e74, and it is signed off at both levels. In a
 clean checkout of that commit, with an empty build folder and
@@ -29,7 +87,7 @@ are in ``runs/release-1.0.rst``. Later commits change only run records and
 documents; the hand-off views are built from commit 7a51e74.
 
 Contents
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -62,7 +120,7 @@ Contents
      - ``doc/images/``
 
 Known limits
-------------
+~~~~~~~~~~~~
 
 - SRAM timing and power rest on the kit's typical-only views, so every
   figure across an SRAM pin is an estimate.

@@ -228,3 +228,25 @@ this table.
      - 0
      - tile 3,411.4, top 4,632.6
      - ``release-1.0.rst``
+   * - tile ECO of release 1.1 on the routed 1.0 tile, commit c04425c
+     - tile
+     - ECO stage, sign-off without --release: PASS but the unnamed faults
+       (named afterwards); top OPEN on the pending frozen table
+     - +25.7
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 3,411.7
+     - ``release-1.1.rst``
+   * - release 1.1, ``make -k signoff RELEASE=1``, commit 7d72c1c
+     - tile and top
+     - release sign-off: tile PASS; top FAIL on the pending frozen table
+       alone; 1.1 project checks pass; ``make handoff-1.1`` passes
+     - tile +25.7, top +58.2
+     - 0
+     - tile +9.7, top +10.3
+     - 0
+     - 0
+     - tile 3,411.7, top 4,632.6
+     - ``release-1.1.rst``
