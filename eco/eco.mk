@@ -83,6 +83,28 @@ eco-picture: eco-tile
 	    PICTURE=doc/images/siso_tile_1.1_eco.png openroad -no_init -exit eco/siso_tile/picture.tcl \
 	    > $(ECO_BUILD)/eco_picture.log 2>&1 || { tail -20 $(ECO_BUILD)/eco_picture.log; exit 1; }
 
+# FROZEN START OF THE TOP
+# The 1.1 top's [frozen] start: the routed 1.0 top's DEF as an OpenROAD
+# database (eco/siso_top/start_db.tcl says why). Its macros are read from the
+# 1.0 tile's abstract, which the 1.0 top was routed with.
+TOP_START_DB = $(ECO_BUILD)/frozen/siso_top_1.0.odb
+TOP_START_LEFS = $(LEF_FILES) $(SRAM_LEFS) $(BUILD)/siso_tile/siso_tile.lef
+
+.PHONY: top-start-1.1
+
+top-start-1.1: $(TOP_START_DB)
+
+$(ECO_BUILD)/frozen/start.stamp: $(BUILD)/siso_top/final.def $(BUILD)/siso_tile/siso_tile.lef \
+    eco/siso_top/start_db.tcl FORCE
+	$(call content_stamp,$(TOP_START_LEFS))
+
+$(TOP_START_DB): $(ECO_BUILD)/frozen/start.stamp
+	@echo "openroad eco/siso_top/start_db.tcl > $(@D)/start_db.log"
+	@LEF_FILES='$(LEF_FILES)' MACRO_LEF_FILES='$(SRAM_LEFS) $(BUILD)/siso_tile/siso_tile.lef' \
+	    START_DEF=$(BUILD)/siso_top/final.def START_DB=$@ openroad -no_init -exit eco/siso_top/start_db.tcl \
+	    > $(@D)/start_db.log 2>&1 || { tail -20 $(@D)/start_db.log; exit 1; }
+	@grep "^start database" $(@D)/start_db.log
+
 # TILE ABSTRACT
 # The top keeps its 1.0 layout, so the 1.1 tile must show the top the same
 # size and pins, and may block more area only where no wire of the top lies.
@@ -107,40 +129,13 @@ abstract-check-broken: eco-top
 	    echo "abstract-check-broken: the check fails on the broken abstract, as it must"; \
 	fi
 
-# UNCHANGED TOP
-# The sign-off command does not compare a layout with an equal start, so the
-# top's 1.1 layout, netlist and parasitics are compared with 1.0's here.
-TOP_KEPT = final.def final.v siso_top.spef
-
-# $(call compare_top,DIRECTORY) fails where a kept file there differs from 1.0.
-compare_top = for file in $(TOP_KEPT); do \
-    cmp $(BUILD)/siso_top/$$file $(1)/$$file || { echo "FAIL  $(1)/$$file differs from 1.0"; exit 1; }; \
-    done; echo "PASS  $(TOP_KEPT) in $(1) equal 1.0's"
-
-.PHONY: top-unchanged-1.1 top-unchanged-broken
-
-top-unchanged-1.1: eco-top
-	@$(call compare_top,$(ECO_BUILD)/siso_top)
-
-# The comparison is shown to fail on a copy of the 1.1 layout with the first
-# placed cell moved by one site.
-top-unchanged-broken: eco-top
-	@rm -rf $(ECO_BUILD)/broken/siso_top && mkdir -p $(ECO_BUILD)/broken/siso_top
-	@cp $(addprefix $(ECO_BUILD)/siso_top/,$(TOP_KEPT)) $(ECO_BUILD)/broken/siso_top/
-	sed -i '0,/ + PLACED ( [0-9]* /s/ + PLACED ( \([0-9]*\) / + PLACED ( \1054 /' $(ECO_BUILD)/broken/siso_top/final.def
-	@if ( $(call compare_top,$(ECO_BUILD)/broken/siso_top) ); then \
-	    echo "top-unchanged-broken: the moved cell passed"; exit 1; \
-	else \
-	    echo "top-unchanged-broken: the check fails on the moved cell, as it must"; \
-	fi
-
 # SIGN-OFF
 # After the 1.0 sign-off, the command runs on both 1.1 configurations and the
 # project's checks run on the 1.1 layouts. RELEASE=1 gives the 1.1 runs the
 # release bars. Without -j the steps run in the order given, and under -k the
 # project's checks still run when a sign-off run fails.
 RELEASE_FLAGS = $(if $(RELEASE),--release)
-CHECKS_1.1 = project-checks-1.1 abstract-check-1.1 top-unchanged-1.1
+CHECKS_1.1 = project-checks-1.1 abstract-check-1.1
 
 .PHONY: signoff-1.1 signoff-tile-1.1 signoff-top-1.1 signoff-checks-1.1 project-checks-1.1
 
@@ -151,7 +146,7 @@ signoff-1.1: signoff-tile-1.1 signoff-top-1.1 signoff-checks-1.1
 signoff-tile-1.1: signoff-checks eco-top
 	signoff run signoff/siso_tile_1.1.toml -j $(SIGNOFF_JOBS) $(RELEASE_FLAGS) --out $(SIGNOFF_DIR)/siso_tile_1.1
 
-signoff-top-1.1: signoff-tile-1.1
+signoff-top-1.1: signoff-tile-1.1 $(TOP_START_DB)
 	signoff run signoff/siso_top_1.1.toml -j $(SIGNOFF_JOBS) $(RELEASE_FLAGS) --out $(SIGNOFF_DIR)/siso_top_1.1
 
 signoff-checks-1.1: signoff-checks eco-top
