@@ -22,36 +22,37 @@ the patches and scripts under ``eco/``, which make applies to a copy of the
 Status
 ~~~~~~
 
-Release 1.1 is commit 7d72c1c. In a clean checkout of it, with an empty build
-folder and ``THREADS=8``, ``make -k signoff RELEASE=1`` rebuilt 1.0 and
-passed its sign-off and checks again, made the ECO and both 1.1 levels, and
-ran the sign-off command with ``--release`` on both 1.1 configurations:
+Release 1.1 is commit f04a160, and it is signed off at both levels. In a
+clean checkout of it, with an empty build folder and ``THREADS=8``, ``make
+-k signoff RELEASE=1`` rebuilt 1.0 and passed its sign-off and checks again,
+made the ECO and both 1.1 levels, and ran the sign-off command with
+``--release`` on both 1.1 configurations:
 
 - ``siso_tile_1.1``: SIGNOFF PASS, with ``frozen`` (3 cells added, none
   moved, removed or resized, 9 nets rerouted), ``equiv`` and ``rtl``
   judged, and the two faults that put the 1.0 RTL behind the 1.1 layout
-  and bench caught. The tile of 1.1 is signed off.
-- ``siso_top_1.1``: SIGNOFF FAIL on the open items alone, its ``[frozen]``
-  table and the two goals on its figures, which ``signoff/pending`` lists
-  as a tool limit. Every other check passed, the levels check on the 1.1
-  tile's run among them. The top of 1.1 is not signed off.
+  and bench caught.
+- ``siso_top_1.1``: SIGNOFF PASS, with ``frozen`` judged against the routed
+  1.0 top (netlist, placement, clock tree, pins, pin order, outline and the
+  wires of M1 to M9: 0 changes), ``equiv`` and ``rtl`` judged, and the
+  levels check on the 1.1 tile's run.
 - Flat timing, scan shift through all 48 chains, the four-state reset
-  simulation on the routed netlists, every target check, the abstract check
-  and the byte comparison of the top passed on the 1.1 layouts.
+  simulation on the routed netlists, every target check and the abstract
+  check passed on the 1.1 layouts.
 - ``make handoff-1.1`` built the 1.1 hand-off views with their manifest.
 
 The verdict lines, the figures and the manifest are in
 ``runs/release-1.1.rst``. Later commits change only run records and
-documents.
+documents. An earlier candidate, commit 7d72c1c, failed at the top only
+because its ``[frozen]`` start was the 1.0 DEF itself, which the sign-off
+command refuses when it equals the final DEF; commit f04a160 gives the
+start as a database read from that DEF.
 
 Known limits of 1.1
 ~~~~~~~~~~~~~~~~~~~
 
-- The top's ``[frozen]`` table is not judged by the sign-off command, which
-  refuses a start equal to the final layout (``signoff/pending``). The top's
-  DEF, netlist and SPEF are byte-identical to 1.0's
-  (``make top-unchanged-1.1``), and the 1.1 tile's abstract shows the top the
-  same size and pins (``make abstract-check-1.1``).
+- The top's ``[frozen]`` start is the 1.0 top's DEF read into a database
+  (``make top-start-1.1``), not the DEF itself, for the reason above.
 - The sign-off bench holds 12 runs, so the 1.1 bench runs the extremes
   frames inside ``test=saturation``.
 - The limits of 1.0 below hold for 1.1 too.

@@ -250,3 +250,15 @@ this table.
      - 0
      - tile 3,411.7, top 4,632.6
      - ``release-1.1.rst``
+   * - release 1.1, ``make -k signoff RELEASE=1``, commit f04a160
+     - tile and top
+     - release sign-off: tile PASS, top PASS with its frozen table judged
+       against a database of the 1.0 DEF; 1.1 project checks pass; ``make
+       handoff-1.1`` passes
+     - tile +25.7, top +58.2
+     - 0
+     - tile +9.7, top +10.3
+     - 0
+     - 0
+     - tile 3,411.7, top 4,632.6
+     - ``release-1.1.rst``
