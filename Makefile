@@ -150,3 +150,4 @@ clean:
 -include handoff.mk
 -include eco/eco.mk
 -include eco/bench.mk
+-include grade/grade.mk

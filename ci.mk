@@ -2,14 +2,16 @@
 THREADS ?= 4
 BUILD ?= build
 CI_DIR = $(BUILD)/ci
-CI_SOURCE_STEPS = signoff-tile signoff-top signoff-tile-1.1 signoff-top-1.1 cases-1.1
+CI_SOURCE_STEPS = signoff-tile signoff-top signoff-tile-1.1 signoff-top-1.1 cases-1.1 signoff-tile-2.0 signoff-top-2.0
 CI_FLOW_STEPS = place-tile equivalence-tile early-tile synth-top early-top floorplan-tile abstract-tile \
     floorplan-top slvt-share target-checks
 CI_STEPS = $(CI_SOURCE_STEPS) $(CI_FLOW_STEPS)
-SIGNOFF_SOURCE_CHECKS = lock,design,bench,mutants,coverage
-TILE_PLACED = $(BUILD)/siso_tile/place.def
-TOP_SYNTH = $(BUILD)/siso_top/synth/netlist.v
-TOP_FLOORPLAN = $(BUILD)/siso_top/pdn.def
+# Mutants and coverage run on the grade's RTL alone, the release under work.
+SIGNOFF_SOURCE_CHECKS = lock,design,bench
+GRADE_SOURCE_CHECKS = lock,design,bench,mutants,coverage
+TILE_PLACED = $(GRADE_BUILD)/siso_tile/place.def
+TOP_SYNTH = $(GRADE_BUILD)/siso_top/synth/netlist.v
+TOP_FLOORPLAN = $(GRADE_BUILD)/siso_top/pdn.def
 ci_passed = @touch $(CI_DIR)/passed/$(patsubst ci-%,%,$@)
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS)) check-targets-bad
@@ -57,37 +59,52 @@ ci-cases-1.1: ci-eco-sources
 ci-eco-sources:
 	$(MAKE) --no-print-directory eco-sources
 
-# TILE THROUGH GLOBAL PLACEMENT
-ci-place-tile:
-	timeout 3600 $(MAKE) --no-print-directory place-tile THREADS=$(THREADS)
+# 1 GHZ GRADE SOURCES
+ci-signoff-tile-2.0: ci-grade-sources
+	signoff run signoff/siso_tile_1ghz.toml --only $(GRADE_SOURCE_CHECKS) -j $(THREADS) --out $(CI_DIR)/signoff/siso_tile_1ghz
+	$(ci_passed)
+
+ci-signoff-top-2.0: ci-grade-sources
+	signoff run signoff/siso_top_1ghz.toml --only $(GRADE_SOURCE_CHECKS) -j $(THREADS) --out $(CI_DIR)/signoff/siso_top_1ghz
+	$(ci_passed)
+
+.PHONY: ci-grade-sources
+ci-grade-sources:
+	$(MAKE) --no-print-directory grade-sources
+
+# GRADE'S TILE THROUGH GLOBAL PLACEMENT
+# The flow steps run on the grade, in its own make call.
+ci-place-tile: ci-grade-sources
+	timeout 3600 $(GRADE_MAKE) place-tile
 	$(ci_passed)
 
 ci-equivalence-tile: ci-place-tile
-	timeout 1800 $(MAKE) --no-print-directory equiv-tile THREADS=$(THREADS)
+	timeout 1800 $(GRADE_MAKE) equiv-tile
 	$(ci_passed)
 
 ci-early-tile: ci-place-tile
-	signoff run signoff/siso_tile.toml --early $(TILE_PLACED) -j $(THREADS) --out $(CI_DIR)/early/siso_tile
+	signoff run signoff/siso_tile_1ghz.toml --early $(TILE_PLACED) -j $(THREADS) --out $(CI_DIR)/early/siso_tile_1ghz
 	$(ci_passed)
 
-# TOP
-ci-synth-top:
-	timeout 1800 $(MAKE) --no-print-directory synth-top THREADS=$(THREADS)
+# GRADE'S TOP
+ci-synth-top: ci-grade-sources
+	timeout 1800 $(GRADE_MAKE) synth-top
 	$(ci_passed)
 
 ci-early-top: ci-synth-top
-	signoff run signoff/siso_top.toml --early $(TOP_SYNTH) -j $(THREADS) --out $(CI_DIR)/early/siso_top
+	signoff run signoff/siso_top_1ghz.toml --early $(TOP_SYNTH) -j $(THREADS) --out $(CI_DIR)/early/siso_top_1ghz
 	$(ci_passed)
 
 # PROJECT TARGETS
 ci-floorplan-tile: ci-place-tile
-	python3 scripts/check_floorplan.py --level siso_tile --stage placed --def $(TILE_PLACED) --settings flow/siso_tile/settings.tcl
+	python3 scripts/check_floorplan.py --level siso_tile --stage placed --def $(TILE_PLACED) \
+	    --settings flow/siso_tile/settings.tcl --settings grade/flow/siso_tile.tcl
 	$(ci_passed)
 
 # The early abstract also stops on an illegal cell or a loose supply pin in
 # the placed tile, which placement lets pass.
 ci-abstract-tile: ci-place-tile
-	timeout 600 $(MAKE) --no-print-directory abstract-early-tile THREADS=$(THREADS)
+	timeout 600 $(GRADE_MAKE) abstract-early-tile
 	$(ci_passed)
 
 # The top's floorplan takes the early abstract, since the routed views come
@@ -95,24 +112,28 @@ ci-abstract-tile: ci-place-tile
 # so the check for them is skipped with -o. The floorplan is judged once its
 # grid is in, so halos and the top's own scan chains are left to placement.
 ci-floorplan-top: ci-abstract-tile ci-synth-top
-	timeout 1800 $(MAKE) --no-print-directory -o tile-views floorplan-top THREADS=$(THREADS) \
-	    TILE_LEF=$(EARLY_TILE_LEF) TILE_LIB=$(EARLY_TILE_LIB)
-	python3 scripts/check_floorplan.py --level siso_top --def $(TOP_FLOORPLAN) --settings flow/siso_top/settings.tcl \
-	    --lef $(EARLY_TILE_LEF) --rules pin_sides,pin_order,tile_rows,channels,sram_pairs,routing_layers
+	timeout 1800 $(GRADE_MAKE) -o tile-views floorplan-top TILE_LEF=$(GRADE_EARLY_LEF) TILE_LIB=$(GRADE_EARLY_LIB)
+	python3 scripts/check_floorplan.py --level siso_top --def $(TOP_FLOORPLAN) \
+	    --settings flow/siso_top/settings.tcl --settings grade/flow/siso_top.tcl \
+	    --lef $(GRADE_EARLY_LEF) --rules pin_sides,pin_order,tile_rows,channels,sram_pairs,routing_layers
+	python3 scripts/compare_placement.py --start $(GRADE_FRAME) --new $(TOP_FLOORPLAN) --macros 'fakeram*'
 	$(ci_passed)
 
 ci-slvt-share: ci-place-tile ci-synth-top
 	python3 scripts/check_vt_share.py --tile $(TILE_PLACED) --top $(TOP_SYNTH)
 	$(ci_passed)
 
-ci-target-checks: check-targets-bad
+ci-target-checks: check-targets-bad grade-frame-broken
 	$(ci_passed)
 
 # EARLY TILE ABSTRACT
 EARLY_TILE_DIR = $(BUILD)/siso_tile/early
 EARLY_TILE_LEF = $(EARLY_TILE_DIR)/siso_tile.lef
 EARLY_TILE_LIB = $(EARLY_TILE_DIR)/siso_tile_slow.lib
-EARLY_TILE_TCL = $(addprefix flow/siso_tile/,settings.tcl setup.tcl abstract_early.tcl abstract.tcl check_abstract.tcl)
+EARLY_TILE_TCL = $(addprefix flow/siso_tile/,settings.tcl setup.tcl abstract_early.tcl abstract.tcl check_abstract.tcl) \
+    $(if $(GRADE),grade/flow/siso_tile.tcl)
+GRADE_EARLY_LEF = $(GRADE_BUILD)/siso_tile/early/siso_tile.lef
+GRADE_EARLY_LIB = $(GRADE_BUILD)/siso_tile/early/siso_tile_slow.lib
 
 .PHONY: abstract-early-tile
 abstract-early-tile: $(EARLY_TILE_LEF) $(EARLY_TILE_LIB)

@@ -4,12 +4,13 @@
 # copy itself builds nothing, so a view that the flow did not leave stops it.
 HANDOFF_DIR = $(BUILD)/handoff
 PIN_TABLE = $(TOP_DIR)/reports/south_pins.rst
+HANDOFF_SDC_DIR = constraints
 
 # $(call handoff_views,DESIGN,GDS) gives the name=source pairs of a level.
 handoff_views = $(addprefix $(1)/,$(1).gds=$(2) $(1).lef=$(BUILD)/$(1)/$(1).lef \
     $(foreach corner,slow typical fast,$(1)_$(corner).lib=$(BUILD)/$(1)/$(1)_$(corner).lib) \
     $(1).v=$(BUILD)/$(1)/final.v $(1).spef=$(BUILD)/$(1)/$(1).spef \
-    $(foreach mode,func shift,$(1)_$(mode).sdc=constraints/$(1)_$(mode).sdc))
+    $(foreach mode,func shift,$(1)_$(mode).sdc=$(HANDOFF_SDC_DIR)/$(1)_$(mode).sdc))
 
 HANDOFF_FILES = $(call handoff_views,siso_tile,$(BUILD)/siso_tile/siso_tile.gds) \
     $(call handoff_views,siso_top,$(TOP_DIR)/final.gds) \

@@ -36,9 +36,13 @@ project-checks:
 # PROJECT TARGETS ON THE FINAL LAYOUTS
 .PHONY: target-checks
 
+# A speed grade adds its own settings file to each list.
+TARGET_TILE_SETTINGS = flow/siso_tile/settings.tcl
+TARGET_TOP_SETTINGS = flow/siso_top/settings.tcl
+
 target-checks:
-	python3 scripts/check_floorplan.py --level siso_tile --def $(BUILD)/siso_tile/final.def --settings flow/siso_tile/settings.tcl
-	python3 scripts/check_floorplan.py --level siso_top --def $(BUILD)/siso_top/final.def --settings flow/siso_top/settings.tcl \
+	python3 scripts/check_floorplan.py --level siso_tile --def $(BUILD)/siso_tile/final.def $(addprefix --settings ,$(TARGET_TILE_SETTINGS))
+	python3 scripts/check_floorplan.py --level siso_top --def $(BUILD)/siso_top/final.def $(addprefix --settings ,$(TARGET_TOP_SETTINGS)) \
 	    --lef $(TILE_LEF)
 	python3 scripts/check_vt_share.py --tile $(BUILD)/siso_tile/final.v --top $(BUILD)/siso_top/final.v
 

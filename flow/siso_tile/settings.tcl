@@ -35,3 +35,9 @@ set HOLD_MARGIN 5
 set MIN_ROUTING_LAYER M2
 set MAX_ROUTING_LAYER M6
 set MIN_CLK_ROUTING_LAYER M4
+
+# SPEED GRADE
+# A speed grade's own settings file, read last, replaces values above.
+if {[info exists ::env(GRADE_SETTINGS)]} {
+    source $::env(GRADE_SETTINGS)
+}

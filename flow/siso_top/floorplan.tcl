@@ -90,10 +90,11 @@ set die_width [expr {2 * $edge_margin + 3 * $tile_pitch + $tile_width}]
 
 set port_strip 8.0
 set band_height [expr {$port_sram_height + $port_strip}]
-set band_gap 5.0
-set spine_margin 7.6
-set spine_height [expr {$spine_sram_height + 2 * $spine_margin}]
-set top_margin 5.0
+set band_gap $BAND_GAP
+set spine_south $SPINE_MARGIN_SOUTH
+set spine_north $SPINE_MARGIN_NORTH
+set spine_height [expr {$spine_sram_height + $spine_south + $spine_north}]
+set top_margin $TOP_MARGIN
 set die_height [expr {$band_height + $band_gap + 2 * $tile_height + $spine_height + $top_margin}]
 
 set core_width [expr {ceil(($die_width - 2 * $core_margin) / $site_width - 1e-6) * $site_width}]
@@ -167,7 +168,7 @@ set spine_srams [instances_of $spine_sram 3]
 set pin_channel 28.0
 set spine_step [expr {$spine_sram_width + $pin_channel}]
 set spine_x [expr {($die_width - 3 * $spine_step) / 2 + $pin_channel}]
-set spine_sram_y [on_rows [expr {$spine_y + ($spine_height - $spine_sram_height) / 2}]]
+set spine_sram_y [on_rows [expr {$spine_y + $spine_south}]]
 
 for {set i 0} {$i < 3} {incr i} {
   place_macro -macro_name [lindex $spine_srams $i] \

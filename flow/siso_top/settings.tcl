@@ -7,6 +7,12 @@ set TAP_CELL_NAME TAPCELL_ASAP7_75t_R
 set TAP_DISTANCE 25
 # Keep-out between macros and cell rows, across and up.
 set MACRO_PLACE_HALO {2.0 2.0}
+# Heights of the gap above the south band, of the spine's margins south and
+# north of its macros and of the margin above the upper tile row, in um.
+set BAND_GAP 5.0
+set SPINE_MARGIN_SOUTH 7.6
+set SPINE_MARGIN_NORTH 7.6
+set TOP_MARGIN 5.0
 
 # PLACEMENT
 set PLACE_DENSITY 0.6
@@ -26,3 +32,9 @@ set PORT_SRAM_POWER 1.5e-3     ;# W
 set SPINE_SRAM_POWER 2.5e-3    ;# W
 set BUMP_PITCH 50.0            ;# um, each rail
 set BUMP_SIZE 16.0             ;# um
+
+# SPEED GRADE
+# A speed grade's own settings file, read last, replaces values above.
+if {[info exists ::env(GRADE_SETTINGS)]} {
+    source $::env(GRADE_SETTINGS)
+}

@@ -1,0 +1,2 @@
+# FLOORPLAN
+set BAND_GAP 5.0
