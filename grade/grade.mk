@@ -36,13 +36,14 @@ siso_top_SDC = $(BUILD)/constraints/siso_top_func.sdc
 $(BUILD)/siso_tile/%: export GRADE_SETTINGS = grade/flow/siso_tile.tcl
 $(BUILD)/siso_top/%: export GRADE_SETTINGS = grade/flow/siso_top.tcl
 
-siso_tile_FLOORPLAN_TCL += grade/flow/siso_tile.tcl
+siso_tile_FLOORPLAN_TCL += grade/flow/siso_tile.tcl flow/spare_cells.tcl
 siso_tile_PLACE_TCL += grade/flow/siso_tile.tcl
 siso_tile_CTS_TCL += grade/flow/siso_tile.tcl
 siso_tile_ROUTE_TCL += grade/flow/siso_tile.tcl
 siso_tile_FINISH_TCL += grade/flow/siso_tile.tcl
 siso_tile_VIEWS_TCL += grade/flow/siso_tile.tcl
 siso_top_STAGE_TCL += grade/flow/siso_top.tcl
+siso_top_PDN_TCL += flow/spare_cells.tcl
 TARGET_TILE_SETTINGS += grade/flow/siso_tile.tcl
 TARGET_TOP_SETTINGS += grade/flow/siso_top.tcl
 HANDOFF_SDC_DIR = $(BUILD)/constraints
@@ -111,9 +112,29 @@ project-checks-2.0: grade-top
 # DROP-IN AND SPARE CELLS
 # The grade's top must keep 1.0's outline, pins and macro places, and each
 # level must carry its spare cells on the routed layout.
+SPARE_GROUP = $(foreach master,NAND2x1=2 NOR2x1=1 INVx1=1 AO21x1=1 OAI21x1=1 BUFx2=1 TIELOx1=1 TIEHIx1=1,\
+    $(subst =,_ASAP7_75t_R=,$(master)))
+spare_check = python3 scripts/spare_cells.py $(1) --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+    --groups $(2) --per-group $(SPARE_GROUP) --reference $(3)
+
 grade-checks: grade-top
 	python3 scripts/compare_placement.py --start $(BUILD)/siso_top/final.def --new $(GRADE_BUILD)/siso_top/final.def \
 	    --macros 'fakeram*'
+	$(call spare_check,$(GRADE_BUILD)/siso_tile/final.def,25,$(GRADE_BUILD)/siso_tile/floorplan.def)
+	$(call spare_check,$(GRADE_BUILD)/siso_top/final.def,20,$(GRADE_BUILD)/siso_top/pdn.def)
+
+# The spare-cell check is shown to fail on a copy of the routed tile without
+# one spare NOR2.
+.PHONY: spare-check-broken
+
+spare-check-broken:
+	@mkdir -p $(GRADE_BUILD)/broken
+	grep -v -- '- spare_g07_nor2_0 ' $(GRADE_BUILD)/siso_tile/final.def > $(GRADE_BUILD)/broken/tile.def
+	@if $(call spare_check,$(GRADE_BUILD)/broken/tile.def,25,$(GRADE_BUILD)/siso_tile/floorplan.def); then \
+	    echo "spare-check-broken: the missing spare gate passed"; exit 1; \
+	else \
+	    echo "spare-check-broken: the check fails on the missing spare gate, as it must"; \
+	fi
 
 # The frame of the 1.0 top (outline, pins and SRAM places) is written from its
 # routed layout for CI, which has no 1.0 layout.

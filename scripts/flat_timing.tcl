@@ -124,6 +124,18 @@ if {$mode eq "func"} {
       -from [register_pins {u_stall_chain.run_pair_q*} CLK] -to [register_pins "u_tile$tile/run_q\$_*" D]
   }
 
+  # The edge-3 copies of run hold the top's registers, SRAM reads and clock
+  # gates at edge 4, so their whole fan-out belongs to the stall path.
+  # Synthesis merges run_spine_en into its equal, run_pair_en[1].
+  section "run enable fan-out"
+  check_path "south band run enable to its loads" -from [register_pins {u_stall_chain.run_south_en$_*} CLK]
+  for {set pair 0} {$pair < 4} {incr pair} {
+    check_path "pair $pair run enable to its loads" -from [register_pins "u_stall_chain.run_pair_en\\\[$pair\\\]*" CLK]
+  }
+  for {set tile 0} {$tile < $tiles} {incr tile} {
+    check_path "tile $tile run register to its loads" -from [register_pins "u_tile$tile/run_q\$_*" CLK]
+  }
+
   # Tile t takes its table from the step stream registers of pair t mod 4.
   section "broadcast path"
   for {set tile 0} {$tile < $tiles} {incr tile} {

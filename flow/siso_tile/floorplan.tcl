@@ -79,6 +79,11 @@ source [file dirname [info script]]/pdn.tcl
 # PINS
 source [file dirname [info script]]/pins.tcl
 
+# SPARE CELLS
+if {[info exists SPARE_CELLS]} {
+    source [file dirname [info script]]/../spare_cells.tcl
+}
+
 # SAVE
 write_db $results/floorplan.odb
 write_def $results/floorplan.def

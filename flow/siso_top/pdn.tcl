@@ -72,4 +72,9 @@ foreach net {VDD VSS} {
   check_power_grid -net $net -floorplanning -error_file $reports/pdn_$net.rpt
 }
 
+# SPARE CELLS
+if {[info exists SPARE_CELLS]} {
+  source [file dirname [info script]]/../spare_cells.tcl
+}
+
 save_stage pdn
