@@ -109,6 +109,23 @@ project-checks-2.0: grade-top
 	done; \
 	[ $$failed -eq 0 ]
 
+# TRIAL TABLE
+# Each tile unit of 1.1 at 1.176 ns and of the grade at 1.000 ns, on the
+# placed tiles, as the placement stage times them.
+.PHONY: unit-table
+
+# $(call unit_table,PLACED_DEF,SDC,TABLE)
+unit_table = LEF_FILES='$(LEF_FILES)' LIB_FILES='$(LIB_FILES)' PLATFORM_DIR=$(PLATFORM_DIR) \
+    UNIT_DEF=$(1) UNIT_SDC=$(2) UNIT_TABLE=$(3) openroad -no_init -exit scripts/unit_table.tcl \
+    > $(3).log 2>&1 || { tail -20 $(3).log; exit 1; }
+
+unit-table: $(BUILD)/siso_tile/place.def
+	$(GRADE_MAKE) $(GRADE_BUILD)/siso_tile/place.def
+	@mkdir -p $(GRADE_BUILD)/reports
+	$(call unit_table,$(BUILD)/siso_tile/place.def,constraints/siso_tile_func.sdc,$(GRADE_BUILD)/reports/units_1.1.txt)
+	$(call unit_table,$(GRADE_BUILD)/siso_tile/place.def,$(GRADE_BUILD)/constraints/siso_tile_func.sdc,$(GRADE_BUILD)/reports/units_2.0.txt)
+	@paste -d' ' $(GRADE_BUILD)/reports/units_1.1.txt $(GRADE_BUILD)/reports/units_2.0.txt
+
 # DROP-IN AND SPARE CELLS
 # The grade's top must keep 1.0's outline, pins and macro places, and each
 # level must carry its spare cells on the routed layout.

@@ -1,5 +1,6 @@
 # FLOORPLAN
-set DIE_AREA {0 0 92.286 63.720}
+# The grade's own outline, sized so that the routed tile fills 58% of its core.
+set DIE_AREA {0 0 92.286 69.120}
 
 # SPARE CELLS
 # A group holds the gates below with a TIELO and a TIEHI cell. A 5 x 5 grid of

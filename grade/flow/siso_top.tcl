@@ -1,5 +1,10 @@
 # FLOORPLAN
-set BAND_GAP 5.0
+# The taller tiles take their room from the band gap, the spine margins and the
+# top margin, so that the outline and every SRAM stay where 1.0 has them.
+set BAND_GAP 2.0
+set SPINE_MARGIN_SOUTH 5.13
+set SPINE_MARGIN_NORTH 4.3
+set TOP_MARGIN 2.9
 
 # SPARE CELLS
 # Twenty groups of seven gates, about 1% of the synthesized top, near the logic
