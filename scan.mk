@@ -13,6 +13,7 @@ SCAN_TILE_NETLIST = $(if $(SCAN_TILE_FOUND),$(firstword $(shell ls -t $(SCAN_TIL
 SCAN_TOP_FOUND = $(wildcard $(BUILD)/siso_top/final.v $(BUILD)/siso_top/place.def)
 SCAN_TOP_NETLIST = $(if $(SCAN_TOP_FOUND),$(firstword $(shell ls -t $(SCAN_TOP_FOUND))),$(BUILD)/siso_top/place.def)
 SCAN_MODELS = $(addprefix --model ,tb/models/fakeram_256x64.sv tb/models/fakeram7_64x256.sv)
+SCAN_CHAIN_LIMIT = 1000
 
 .PHONY: scan-sim scan-sim-tile scan-sim-top scan-sim-broken
 
@@ -22,7 +23,7 @@ scan-sim: scan-sim-tile scan-sim-top
 define scan_run
 	@for file in $(5); do test -f $$file || { echo "$@: $$file is missing"; exit 1; }; done
 	@rm -rf $(SCAN_DIR)/$(1) && mkdir -p $(SCAN_DIR)/$(1)
-	python3 scripts/scan_chains.py prepare --top $(2) --out $(SCAN_DIR)/$(1) --chains $(3) $(4) \
+	python3 scripts/scan_chains.py prepare --top $(2) --out $(SCAN_DIR)/$(1) --chains $(3) --chain-limit $(SCAN_CHAIN_LIMIT) $(4) \
 	    $(SCAN_MODELS) $(5)
 	$(call simulate,scan_tb,$(SCAN_DIR)/$(1)/files.f,$(SCAN_DIR)/$(1)/sim.log)
 endef

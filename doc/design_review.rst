@@ -303,3 +303,125 @@ and the run or check that answers each.
        ``test=extremes`` and runs the extremes frames after its own, from
        both resets. ``make eco-bench`` runs all 13 runs, extremes alone too.
      - ``test=saturation``, ``make eco-bench``
+
+1 GHz grade
+-----------
+
+The grade's plan carried four known faults (G1 to G4). Its own plan (the ACS
+form, the BMU and extrinsic stages, the top's stages, the scan ports in
+``func``, the tile outline and the floorplan) was then read by one reviewer
+who had no part in it, before its RTL was written. The reviewer measured paths
+on copies of the routed 1.1 netlists with only the period changed to 1,000 ps,
+and found G5 to G12. Slacks in the last column come from the grade's layouts
+at 1.000 ns: the trial runs of ``runs/release-2.0.rst`` and its release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The routed 1.1 tile fills 58.4% of its core, and the new registers
+       (about 95 um2 planned) do not fit under 59%.
+     - high
+     - The grade's tile has its own outline, 92.286 x 69.120 um, sized from
+       its routed trial at 58%. The extra height comes from the band gap, the
+       spine margins and the top margin, and the SRAMs stay in place.
+     - ``make unit-table``, target check ``utilization``,
+       ``make grade-checks`` (outline, pins and SRAM places against 1.0)
+   * - G2
+     - The budget left out the clock terms, and every BMU stage misses by
+       about 150 ps at 1.000 ns, so moving logic between stages frees
+       nothing.
+     - medium
+     - Both BMUs get a fifth register stage. Slacks at 1.000 ns are judged on
+       the grade's own placed and routed layouts.
+     - ``make unit-table`` (placed slack per unit), sign-off ``slack``
+   * - G3
+     - The top's worst paths at 1.176 ns (scan ports, SRAM read captures) fail
+       at 1.000 ns, and the run-enable fan-out from edge 3 to edge 4 was not
+       among the stall stages checked.
+     - medium
+     - The scan ports' functional budget is 0 outside the block, with the
+       reason in the constraints. The top is implemented again at 1.000 ns,
+       and its SRAM captures close there without a new register. Flat timing
+       reports the fan-out of every edge-3 run enable with the stall path.
+     - flat timing ``func`` at SS and FF, sign-off ``slack`` at the top
+   * - G4
+     - A stage in one BMU alone gives every LLR the next window's alpha, and
+       a fixed reversal delay puts every LLR in the wrong reversal entry once
+       a depth changes.
+     - low
+     - One BMU module serves both sides. The reversal delay is
+       ``BMU_DEPTH + EXTRINSIC_DEPTH``, and assertions check each unit's
+       depth and that the delay is at most W.
+     - the locked bench, bit-exact, in all 13 runs
+   * - G5
+     - Top input ports at 1.000 ns on the 1.1 netlist: raw ``ext_ready`` to
+       the output port clock gate -81.6 ps, ``smp_valid`` to the feeder's
+       accept registers -25.1 ps. The gate's clock is 180 ps early against
+       the port reference.
+     - high
+     - None in the RTL. The top implemented again at 1.000 ns sizes these
+       paths. The port budgets are unchanged.
+     - top sign-off ``slack`` and ``constrained`` at 1.000 ns
+   * - G6
+     - The boundary SRAM write side (``boundary_read`` through the write
+       select into ``wd_in``) is at -61.9 ps on the 1.1 netlist. The SRAM
+       views are typical only, so these slacks are estimates.
+     - high
+     - None in the RTL. The grade's top repairs the path.
+     - top sign-off ``slack``
+   * - G7
+     - Tile paths outside the BMU and extrinsic unit fail on the 1.1 netlist:
+       tap sums into the BMUs' ``sums`` -51.1 ps, window buffer reads -17.5 ps,
+       extrinsic output into the reversal store -7.1 ps, ``bnd_out``
+       -20.3 ps.
+     - medium
+     - None in the RTL. The grade's tile is synthesized for 1.000 ns, so
+       these paths are sized for it.
+     - tile sign-off ``slack``, ``make unit-table``
+   * - G8
+     - An eight-way maximum in a stage of its own leaves two of the three
+       BMU segments failing, since each carries about 1,050 ps of logic.
+     - medium
+     - The multiplier is cut into two nibble products, the fold and energy
+       add take a stage of their own, and the maximum and gamma keep one
+       each.
+     - ``make unit-table`` (BMU registers' placed slack)
+   * - G9
+     - Clock gate enables at the top lose 140 to 180 ps to the tree, because
+       each gate's clock arrives early against its launch flop (window
+       counter to the sequencer's active-table gates -20.9 ps).
+     - medium
+     - None in the RTL. The clock tree and repair of the grade's top take the
+       gate timing into account, and the gating checks are part of its
+       setup slack.
+     - top sign-off ``slack``, flat timing
+   * - G10
+     - Hold at tile inputs in the reviewer's flat run at FF: step stream to
+       ``u_tile5/step_sample[0]`` -5.3 ps, with the 1.176 ns constraints too.
+       The project's flat timing gave +10.0 ps on the same layouts.
+     - medium
+     - The project's flat timing is the check that judges hold across the
+       edge. Its setup (netlists, SPEF, both levels' SDC) is the one used for
+       sign-off, and the difference from the reviewer's run was not traced.
+     - flat timing ``func`` at FF on the grade's layouts
+   * - G11
+     - The plan gave the tile 530 ps for inputs and 410 ps for outputs, but
+       35 ps of setup uncertainty leave 495 ps and 375 ps.
+     - low
+     - The specification gives 495 ps and 375 ps.
+     - tile sign-off ``constrained`` and ``slack``
+   * - G12
+     - Passes start only on period boundaries, so added latency may cost a
+       whole period per a priori wait, and the sequencer's constants
+       (``ISSUE_TO_TILE`` and others) must follow any added top stage.
+     - low
+     - The grade adds no top stage, so the sequencer is unchanged. The tile
+       adds one cycle of latency.
+     - ``test=workload``: 3,320 cycles, 7.402 steps per cycle

@@ -712,3 +712,150 @@ hold buffers of its own, while the tile needs none at its inputs. Minimum
 output delays are 0, and flat timing checks the sum across the edge.
 The scan ports take the same split in functional mode. In shift mode every port
 has 40% of the 10 ns period outside the tile for inputs and 50% for outputs.
+
+1 GHz grade (release 2.0)
+-------------------------
+
+Release 2.0 is a second implementation of the 1.1 function, closed with
+``clk`` at 1.000 ns (1 GHz) at SS, 0.63 V, 100 C, with the same 35 ps and
+8 ps uncertainty and 5% on-chip variation. It is a drop-in for 1.1 at chip
+level. The block outline, the pins and their order, the SRAMs and their
+places, the floorplan regions, the scan ports and both modes are those of 1.0.
+Release 1.1 stays the 850 MHz part. The grade's RTL is the 1.1 RTL with the
+patches in ``grade/rtl``, and its constraints are the 1.0 constraints with the
+patches in ``grade/constraints``. Both are applied by make to a copy in
+``build/2.0``.
+
+Pipeline
+~~~~~~~~
+
+Both BMUs are instances of one module, so they always have one depth. The
+depths are named in ``siso_pkg`` (``BMU_DEPTH``, ``EXTRINSIC_DEPTH``), and the
+tile control takes its reversal delay as their sum, which must stay at most W.
+Assertions check that each unit's output trails its input by its named depth.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - 1.1
+     - 2.0
+   * - BMU register stages (input, product, fold, maximum, gamma)
+     - 4 (no fold stage)
+     - 5
+   * - extrinsic unit stages
+     - 3
+     - 3
+   * - reversal delay (BMU plus extrinsic depth)
+     - 7
+     - 8
+   * - step to its extrinsic beat in the tile
+     - 2W + 8 = 56 cycles
+     - 2W + 9 = 57 cycles
+   * - ACS loop
+     - one cycle
+     - one cycle
+
+The BMU's product stage registers two nibble products of the sample with each
+tap sum, r[7:4] H and r[3:0] H, with the product's sign taken from the
+operands. The new fold stage adds them, folds the negative correlations and
+adds the branch energy. The maximum stage then takes only the eight-way
+maximum, and the gamma stage forms q = max(0, 95 - offset) and
+max(0, 95 - offset - spread). The extrinsic unit registers the two four-way
+group maxima for each bit value, and its next stage forms the four group-pair
+differences while the compares settle, so that stage is one adder deep. The
+ACS loop keeps its 1.1 form, since it meets 1.000 ns with low-threshold cells
+where the synthesis puts them.
+
+A user sees every extrinsic beat, and every boundary metric between the tiles,
+one cycle later than in 1.1. The values and their order are unchanged. The
+workload of the bench takes 3,320 cycles instead of 3,319, which gives 7.402
+steps per cycle sustained (6.413 end to end). The stall latency stays at 4
+cycles, because the stall path and its four edges are unchanged.
+
+Floorplan of the grade
+~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's tile carries 568 more flops than 1.1's and is repaired to a
+shorter period, so it needs about 8% more area. Its outline is
+92.286 x 69.120 um (6,378.8 um2), sized from the routed cell area of the
+trial layout (3,687.9 um2) at 58%. The width and the tile pitch stay those of
+1.0, so the channels stay at 11.92 to 11.97 um. The 10.8 um of extra height
+for the two rows come from the band gap, the spine margins and the top
+margin, and every SRAM stays where 1.0 has it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - 1.0 and 1.1, y (um)
+     - 2.0, y (um)
+   * - south band
+     - 0 to 50.1
+     - 0 to 50.1
+   * - lower tile row
+     - 55.1 to 118.8
+     - 52.1 to 121.2
+   * - spine (SRAMs at 126.4 to 173.2)
+     - 118.8 to 180.9
+     - 121.2 to 177.4
+   * - upper tile row
+     - 180.9 to 244.6
+     - 177.4 to 246.5
+
+The band gap falls from 5.0 to 2.0 um, the spine margins from 7.6 um to 5.1 um
+(south) and 4.2 um (north), and the margin above the upper row from 4.9 to
+3.0 um. The grade's layout settings (``grade/flow``) carry these values, and
+``make grade-checks`` holds the routed top to 1.0's outline, pins and SRAM
+places.
+
+Spare cells
+~~~~~~~~~~~
+
+Each level of the grade carries groups of spare gates, placed in the floorplan
+stage, fixed and kept through repair, clock tree and routing. A group holds two
+NAND2, one each of NOR2, INV, AO21, OAI21 and BUFx2 (RVT, x1 or x2), and one
+TIELO and one TIEHI cell that tie every input. Outputs are left unconnected.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Gates
+     - Placement
+   * - ``siso_tile``
+     - 25
+     - 175
+     - a 5 x 5 grid over the core, 18.5 x 13.8 um apart
+   * - ``siso_top``
+     - 20
+     - 140
+     - 8 at the sequencer (west spine and its launch logic), 4 at the AHB-Lite
+       register file, 8 in the south band along the output path
+
+This is about 1% of each level's synthesized cells. One group can make a
+3-input AND-OR, an XOR or XNOR in two or three gates, a 2-input multiplexer in
+three gates, or add a buffer of hold delay, and both constants are at hand in
+every group. A metal-only change cannot add a register, a clock gate or a scan
+cell, cannot move or resize a cell, and cannot change the tile's abstract. A
+change to the tile applies to all eight tiles alike.
+
+Timing budgets of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's port budgets stay in absolute time: samples 530 ps, a priori
+470 ps, extrinsic 590 ps, ``ext_ready`` 530 ps, the ready outputs 590 ps and
+AHB-Lite 1,375 ps of the 2,500 ps fabric period. The clock crossings and the
+``rst_n`` path are bounded to one core period, 1,000 ps.
+
+The tile's port delays keep the top's shares of 470 ps (inputs) and 590 ps
+(outputs), because the spine registers and the wires to the tile edge do not
+change with the period. Of the 965 ps left after setup uncertainty, the tile
+keeps 495 ps for its inputs and 375 ps for its outputs. Every tile output
+leaves a register, and every input reaches a register or a clock gate enable.
+
+The scan ports carry no data in functional mode, since ``scan_en`` is held low
+and nothing outside samples ``scan_out`` there. Their functional-mode port
+delays are therefore 0, so that they stay constrained to one period inside the
+block with no share outside it. In shift mode they keep the 1.0 budgets.

@@ -47,6 +47,10 @@ siso_top_PDN_TCL += flow/spare_cells.tcl
 TARGET_TILE_SETTINGS += grade/flow/siso_tile.tcl
 TARGET_TOP_SETTINGS += grade/flow/siso_top.tcl
 HANDOFF_SDC_DIR = $(BUILD)/constraints
+FLAT_SDC_DIR = $(BUILD)/constraints
+# The grade's tile has 5,223 flops on the five chains that its ports allow, so
+# its chains hold about 1,045 flops. The scan test time grows by that much.
+SCAN_CHAIN_LIMIT = 1050
 
 else
 

@@ -334,9 +334,10 @@ class Floorplan:
         problems += [f"{chain['start']} ends at {chain['end']}" for chain in found if chain["end"] and bit(chain["end"]) != bit(chain["start"])]
         if len(found) != TILE_CHAINS:
             problems.append(f"{len(found)} chains, expected {TILE_CHAINS}")
-        long = [f"{chain['start']} {len(chain['flops'])}" for chain in found if len(chain["flops"]) >= CHAIN_LIMIT]
+        limit = int(self.settings.get("SCAN_CHAIN_LIMIT", CHAIN_LIMIT))
+        long = [f"{chain['start']} {len(chain['flops'])}" for chain in found if len(chain["flops"]) >= limit]
         if long:
-            problems.append(f"{CHAIN_LIMIT} flops or more: {listing(long)}")
+            problems.append(f"{limit} flops or more: {listing(long)}")
         if loose:
             problems.append(f"{len(loose)} scan flops on no chain, such as {listing(loose, 3)}")
         lengths = "/".join(str(len(chain["flops"])) for chain in found)

@@ -35,9 +35,9 @@ for {set tile 0} {$tile < $tiles} {incr tile} {
 }
 
 # CONSTRAINTS
-# The mode's SDC as committed. A period in FLAT_CLK_PERIOD (ps) replaces that
-# of clk in a copy beside the report.
-set sdc_path constraints/siso_top_$mode.sdc
+# The mode's SDC from FLAT_SDC_DIR, the committed one or a grade's. A period in
+# FLAT_CLK_PERIOD (ps) replaces that of clk in a copy beside the report.
+set sdc_path [file join $::env(FLAT_SDC_DIR) siso_top_$mode.sdc]
 set file [open $sdc_path]
 set sdc_text [read $file]
 close $file

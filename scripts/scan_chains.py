@@ -499,10 +499,10 @@ def prepare(args):
         if missing:
             problems.append(f"{len(missing)} scan flops on no chain, {missing[0]} first")
     for chain, record in chains.items():
-        if record["flops"] is not None and len(record["flops"]) >= CHAIN_LIMIT:
-            problems.append(f"chain {chain} holds {len(record['flops'])} flops, the limit is under {CHAIN_LIMIT}")
+        if record["flops"] is not None and len(record["flops"]) >= args.chain_limit:
+            problems.append(f"chain {chain} holds {len(record['flops'])} flops, the limit is under {args.chain_limit}")
 
-    longest = max([len(c["flops"]) for c in chains.values() if c["flops"]] + [CHAIN_LIMIT])
+    longest = max([len(c["flops"]) for c in chains.values() if c["flops"]] + [args.chain_limit])
     length = longest + 2 * MARGIN
     bits = streams(args.chains, length, args.seed)
     width = max(args.chains) + 1
@@ -609,6 +609,7 @@ def main():
     setup.add_argument("--clock", dest="clocks", action="append", default=[])
     setup.add_argument("--model", dest="models", action="append", default=[])
     setup.add_argument("--seed", type=int, default=1)
+    setup.add_argument("--chain-limit", type=int, default=CHAIN_LIMIT, help="flops a chain must stay under")
     setup.add_argument("netlist", nargs="+")
     check = commands.add_parser("judge")
     check.add_argument("--out", required=True)

@@ -84,6 +84,13 @@ foreach inst [$block getInsts] {
     set spine_top [expr {min($spine_top, [$box yMin])}]
   }
 }
+# A grade with taller tiles keeps 1.0's span (WEST_PIN_SPAN, um), so that its
+# pins stay where 1.0 has them.
+if {[info exists WEST_PIN_SPAN]} {
+  lassign $WEST_PIN_SPAN low high
+  set spine_bottom [expr {round($low * $dbu)}]
+  set spine_top [expr {round($high * $dbu)}]
+}
 set west_margin 2.0
 spread [lreverse $west] {M4 M6} west [expr {$spine_bottom / double($dbu) + $west_margin}] \
   [expr {$spine_top / double($dbu) - $west_margin}]

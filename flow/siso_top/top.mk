@@ -147,17 +147,18 @@ $(TOP_DIR)/final.png: $(TOP_DIR)/final_picture.stamp
 FLAT_DIR = $(TOP_DIR)/flat
 FLAT_RUNS = $(foreach mode,func shift,$(foreach corner,slow fast,$(mode)_$(corner)))
 FLAT_CLK_PERIOD ?=
+FLAT_SDC_DIR = constraints
 
 flat-timing: $(addprefix $(FLAT_DIR)/,$(addsuffix .rpt,$(FLAT_RUNS)))
 	@cat $(addprefix $(FLAT_DIR)/,$(addsuffix .summary,$(FLAT_RUNS)))
 
-$(FLAT_DIR)/%.rpt: $(TOP_DIR)/final.v $(TOP_DIR)/siso_top.spef scripts/flat_timing.tcl $(siso_top_SDC) \
-    constraints/siso_top_shift.sdc FORCE | tile-views
+$(FLAT_DIR)/%.rpt: $(TOP_DIR)/final.v $(TOP_DIR)/siso_top.spef scripts/flat_timing.tcl \
+    $(FLAT_SDC_DIR)/siso_top_func.sdc $(FLAT_SDC_DIR)/siso_top_shift.sdc FORCE | tile-views
 	@mkdir -p $(@D)
 	@echo "$(PNR) scripts/flat_timing.tcl ($*) > $(FLAT_DIR)/$*.log"
 	@FLAT_MODE=$(firstword $(subst _, ,$*)) FLAT_CORNER=$(lastword $(subst _, ,$*)) \
-	    FLAT_CLK_PERIOD=$(FLAT_CLK_PERIOD) FLAT_REPORT=$@ FLAT_SUMMARY=$(FLAT_DIR)/$*.summary \
+	    FLAT_CLK_PERIOD=$(FLAT_CLK_PERIOD) FLAT_SDC_DIR=$(FLAT_SDC_DIR) FLAT_REPORT=$@ FLAT_SUMMARY=$(FLAT_DIR)/$*.summary \
 	    TOP_NETLIST=$(TOP_DIR)/final.v TOP_SPEF=$(TOP_DIR)/siso_top.spef \
 	    TILE_NETLIST=$(TILE_NETLIST) TILE_SPEF=$(TILE_SPEF) $(call level_environment,siso_top) \
 	    $(PNR) -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$*.log 2>&1 \
-	    || { rm -f $@; tail -20 $(FLAT_DIR)/$*.log; exit 1; }
+	    || { mv -f $@ $(FLAT_DIR)/$*.failed.rpt 2>/dev/null; tail -20 $(FLAT_DIR)/$*.log; exit 1; }

@@ -10,3 +10,8 @@ set SPARE_CELLS {NAND2x1_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R INVx
 set SPARE_TIE_LOW TIELOx1_ASAP7_75t_R
 set SPARE_TIE_HIGH TIEHIx1_ASAP7_75t_R
 set SPARE_GRID {5 5}
+
+# SCAN
+# 5,223 flops on the five chains that the tile's ports allow give chains of
+# about 1,045 flops.
+set SCAN_CHAIN_LIMIT 1050

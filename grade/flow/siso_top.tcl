@@ -6,6 +6,10 @@ set SPINE_MARGIN_SOUTH 5.13
 set SPINE_MARGIN_NORTH 4.3
 set TOP_MARGIN 2.9
 
+# PINS
+# The west pins keep the span between 1.0's tile rows.
+set WEST_PIN_SPAN {118.800 180.900}
+
 # SPARE CELLS
 # Twenty groups of seven gates, about 1% of the synthesized top, near the logic
 # that the placed top shows for each block (points in um). Seven stand on the
