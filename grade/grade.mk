@@ -113,6 +113,19 @@ project-checks-2.0: grade-top
 	done; \
 	[ $$failed -eq 0 ]
 
+# PICTURES
+.PHONY: grade-pictures
+
+grade-pictures: grade-top
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen LEF_FILES='$(LEF_FILES)' PICTURE_DEF=$(GRADE_BUILD)/siso_tile/final.def \
+	    PICTURE=doc/images/siso_tile_2.0.png PICTURE_WIDTH=700 openroad -no_init -exit flow/siso_tile/picture.tcl \
+	    > $(GRADE_BUILD)/pictures_tile.log 2>&1 || { tail -20 $(GRADE_BUILD)/pictures_tile.log; exit 1; }
+	QT_QPA_PLATFORM=offscreen LEF_FILES='$(LEF_FILES)' MACRO_LEF_FILES='$(SRAM_LEFS) $(GRADE_BUILD)/siso_tile/siso_tile.lef' \
+	    PICTURE_DEF=$(GRADE_BUILD)/siso_top/final.def PICTURE=doc/images/siso_top_2.0.png PICTURE_WIDTH=900 \
+	    openroad -no_init -exit flow/siso_top/picture.tcl > $(GRADE_BUILD)/pictures_top.log 2>&1 \
+	    || { tail -20 $(GRADE_BUILD)/pictures_top.log; exit 1; }
+
 # TRIAL TABLE
 # Each tile unit of 1.1 at 1.176 ns and of the grade at 1.000 ns, on the
 # placed tiles, as the placement stage times them.
