@@ -346,8 +346,8 @@ at 1.000 ns: the trial runs of ``runs/release-2.0.rst`` and its release run.
        at 1.000 ns, and the run-enable fan-out from edge 3 to edge 4 was not
        among the stall stages checked.
      - medium
-     - The scan ports' functional budget is 0 outside the block, with the
-       reason in the constraints. The top is implemented again at 1.000 ns,
+     - The scan ports' functional budget outside the block is a token
+       100 ps, with the reason in the constraints. The top is implemented again at 1.000 ns,
        and its SRAM captures close there without a new register. Flat timing
        reports the fan-out of every edge-3 run enable with the stall path.
      - flat timing ``func`` at SS and FF, sign-off ``slack`` at the top

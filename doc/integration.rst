@@ -350,6 +350,44 @@ The kit's model of ``fakeram_256x64`` ORs a write into the old word, and
 ``fakeram7_64x256`` ships only a stub. Simulations of the block must use the
 plain-write models in ``tb/models/``, which sign-off names under each macro.
 
+The 1 GHz grade
+---------------
+
+Release 2.0 is delivered with the same views, built by ``make handoff-2.0``
+into ``build/2.0/handoff``. It is a drop-in for 1.1: the outline, the pins
+and their order, the abstract's edges, the supply pins, the scan ports and
+both modes are unchanged, and ``make grade-checks`` holds the routed top to
+1.0's outline, pins and SRAM places. The chip sees these differences:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.1
+     - 2.0
+   * - ``clk`` functional period
+     - 1,176 ps
+     - 1,000 ps
+   * - ``clk`` insertion delay at SS, TT, FF
+     - 418.8, 317.5, 259.7 ps
+     - 415.4, 312.9, 255.3 ps
+   * - ``hclk`` insertion delay at SS, TT, FF
+     - 114.5, 85.5, 69.2 ps
+     - 114.4, 85.4, 68.9 ps
+   * - extrinsic beat after its step
+     - as in 1.1
+     - one cycle later, same values and order
+   * - scan chain length, tile chains
+     - 931 flops
+     - 1,043 to 1,045 flops
+   * - scan ports in functional mode
+     - streaming budgets
+     - 100 ps outside the block, since they carry no data there
+
+The port budgets stay in absolute time (samples 530 ps, a priori 470 ps,
+extrinsic 590 ps, AHB-Lite 1,375 ps). The grade's figures come from its views
+run (``build/2.0/siso_top/reports/views_summary_{slow,typical,fast}.rpt``).
+
 Estimates and gaps
 ------------------
 

@@ -1,7 +1,38 @@
 Releases
 ========
 
-The block has two releases. Release 1.1 is the current one.
+The block has three releases. Release 1.1 is the current 850 MHz part, and
+release 2.0 is its 1 GHz speed grade.
+
+Release 2.0
+-----------
+
+Release 2.0 is the 1.1 function closed with ``clk`` at 1.000 ns at SS,
+0.63 V, 100 C. It is a new implementation from synthesis, and a drop-in for
+1.1 at chip level: the block outline, the pins and their order, the SRAMs and
+their places, the floorplan regions, the scan ports and both modes are 1.0's
+(``doc/specification.rst``, 1 GHz grade; ``doc/integration.rst``, The 1 GHz
+grade).
+
+.. image:: images/siso_top_2.0.png
+   :width: 600
+   :alt: routed siso_top of release 2.0, with taller tiles and the SRAMs in their 1.0 places
+
+What differs from 1.1:
+
+- Each BMU has a fifth register stage and the extrinsic unit a one-adder
+  stage, so every extrinsic beat and boundary metric leaves the tile one
+  cycle later, with the same values and order.
+- The tile's outline is 92.286 x 69.120 um, 8.5% more than 1.1's, for 568
+  more flops and the repair for the shorter period. The band gap, the spine
+  margins and the top margin give the height.
+- Each level carries spare gates for metal-only changes: 175 in the tile, 140
+  in the top.
+- The tile's scan chains hold 1,043 to 1,045 flops instead of 931, since the
+  five chain ports of a tile are fixed.
+- Power at TT on the workload rises with the clock (tile 9.28 mW against
+  6.90 mW).
+
 
 Release 1.1
 -----------

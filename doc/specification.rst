@@ -857,5 +857,6 @@ leaves a register, and every input reaches a register or a clock gate enable.
 
 The scan ports carry no data in functional mode, since ``scan_en`` is held low
 and nothing outside samples ``scan_out`` there. Their functional-mode port
-delays are therefore 0, so that they stay constrained to one period inside the
-block with no share outside it. In shift mode they keep the 1.0 budgets.
+delays are therefore a token 100 ps, so that they stay constrained inside the
+block to the rest of the period. The sign-off command needs a share above 0
+on every port. In shift mode they keep the 1.0 budgets.

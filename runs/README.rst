@@ -262,3 +262,44 @@ this table.
      - 0
      - tile 3,411.7, top 4,632.6
      - ``release-1.1.rst``
+   * - 2.0 trial 0, 1.1 RTL at 1.000 ns on the 1.0 tile outline
+     - tile
+     - routing
+     - +15.9
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 3,561.4
+     - ``release-2.0.rst``
+   * - 2.0 trial 0, top with the 1.1 tile's views at 1.000 ns
+     - top
+     - routing
+     - +31.7
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 4,522.6
+     - ``release-2.0.rst``
+   * - 2.0 trial 2, grade RTL on the 1.0 tile outline
+     - tile
+     - routing
+     - +15.0
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 3,691.2
+     - ``release-2.0.rst``
+   * - 2.0 trial 3, grade RTL on 92.286 x 69.120 um, commit 4abc714
+     - tile and top
+     - GDS; project checks: flat timing failed on the 1.0 SDC, 12 west pins
+       moved, chains of 1,045 flops; tile sign-off FAIL on record alone
+     - tile +26.7, top +86.2
+     - 0
+     - tile +10.1, top +10.7
+     - 0
+     - 0
+     - tile 3,687.9, top 4,541.3
+     - ``release-2.0.rst``

@@ -31,6 +31,22 @@ siso_tile_1.1,setup_slack_ns,0.02574
 siso_tile_1.1,synth_cells,17466
 siso_tile_1.1,timed_endpoints,19164
 siso_tile_1.1,wire_length_um,103263
+siso_tile_1ghz,bench_cycles,3328
+siso_tile_1ghz,bench_end_to_end_steps_per_cycle,6.4
+siso_tile_1ghz,bench_stall_latency_cycles,4
+siso_tile_1ghz,bench_steps_per_cycle,7.385
+siso_tile_1ghz,cell_area_um2,3687.92
+siso_tile_1ghz,core_area_um2,6378.81
+siso_tile_1ghz,die_area_um2,6378.81
+siso_tile_1ghz,excepted_endpoints,0
+siso_tile_1ghz,exceptions,2
+siso_tile_1ghz,hold_slack_ns,0.009836
+siso_tile_1ghz,period_ns,1
+siso_tile_1ghz,power_mw,9.28062
+siso_tile_1ghz,setup_slack_ns,0.034176
+siso_tile_1ghz,synth_cells,19162
+siso_tile_1ghz,timed_endpoints,21440
+siso_tile_1ghz,wire_length_um,115626
 siso_top,bench_cycles,3319
 siso_top,bench_end_to_end_steps_per_cycle,6.415
 siso_top,bench_stall_latency_cycles,4
@@ -65,3 +81,20 @@ siso_top_1.1,setup_slack_ns,0.058187
 siso_top_1.1,synth_cells,13899
 siso_top_1.1,timed_endpoints,34230
 siso_top_1.1,wire_length_um,582054
+siso_top_1ghz,bench_cycles,3328
+siso_top_1ghz,bench_end_to_end_steps_per_cycle,6.4
+siso_top_1ghz,bench_stall_latency_cycles,4
+siso_top_1ghz,bench_steps_per_cycle,7.385
+siso_top_1ghz,cell_area_um2,4551.8
+siso_top_1ghz,core_area_um2,102101
+siso_top_1ghz,die_area_um2,103532
+siso_top_1ghz,excepted_endpoints,1236
+siso_top_1ghz,exceptions,14
+siso_top_1ghz,hold_slack_ns,0.010443
+siso_top_1ghz,max_delays_ns,11
+siso_top_1ghz,period_ns,1
+siso_top_1ghz,power_mw,130.482
+siso_top_1ghz,setup_slack_ns,0.023816
+siso_top_1ghz,synth_cells,13901
+siso_top_1ghz,timed_endpoints,34230
+siso_top_1ghz,wire_length_um,630494

@@ -18,8 +18,8 @@ sdc = ["constraints/siso_top_shift.sdc"]
 # PORT BUDGETS
 # Ports that the locked budgets leave open. hresetn is timed as an AHB input.
 # The scan ports carry no data in functional mode, since scan_en is held low
-# and nothing outside samples scan_out, so they take no external share of the
-# period there.
+# and nothing outside samples scan_out, so they take a token 100 ps outside
+# the block there.
 [[timing.port]]
 name = "hresetn"
 modes = ["func"]
@@ -28,8 +28,8 @@ input_ns = [0.0, 1.375]
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.100]
+output_ns = [0.0, 0.100]
 
 [[timing.port]]
 name = "*"
