@@ -85,16 +85,16 @@ siso_top_1ghz,bench_cycles,3328
 siso_top_1ghz,bench_end_to_end_steps_per_cycle,6.4
 siso_top_1ghz,bench_stall_latency_cycles,4
 siso_top_1ghz,bench_steps_per_cycle,7.385
-siso_top_1ghz,cell_area_um2,4551.8
+siso_top_1ghz,cell_area_um2,4537.46
 siso_top_1ghz,core_area_um2,102101
 siso_top_1ghz,die_area_um2,103532
 siso_top_1ghz,excepted_endpoints,1236
 siso_top_1ghz,exceptions,14
-siso_top_1ghz,hold_slack_ns,0.010443
+siso_top_1ghz,hold_slack_ns,0.008563
 siso_top_1ghz,max_delays_ns,11
 siso_top_1ghz,period_ns,1
-siso_top_1ghz,power_mw,130.482
-siso_top_1ghz,setup_slack_ns,0.023816
+siso_top_1ghz,power_mw,130.432
+siso_top_1ghz,setup_slack_ns,0.073113
 siso_top_1ghz,synth_cells,13901
 siso_top_1ghz,timed_endpoints,34230
-siso_top_1ghz,wire_length_um,630494
+siso_top_1ghz,wire_length_um,631509
