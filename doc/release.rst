@@ -33,6 +33,24 @@ What differs from 1.1:
 - Power at TT on the workload rises with the clock (tile 9.28 mW against
   6.90 mW).
 
+Status
+~~~~~~
+
+Release 2.0 is commit 924cfaf. STATUS_TEXT
+
+Known limits of 2.0
+~~~~~~~~~~~~~~~~~~~
+
+- The sign-off of 1.0 and 1.1 was not run again with the grade's; their
+  layouts were rebuilt byte-identical to the 1.1 release run.
+- The tile's scan chains hold up to 1,045 flops, 4.5% more shift time than
+  1.0's 931-flop chains at the same shift clock.
+- The scan ports take a token 100 ps outside the block in functional mode,
+  where they carry no data.
+- Top mutant #102 survives and was not analysed to the end
+  (``runs/release-2.0.rst``).
+- The limits of 1.0 below hold for 2.0 too.
+
 
 Release 1.1
 -----------

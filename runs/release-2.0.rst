@@ -65,7 +65,7 @@ to routing. Slacks are the routing stage's own at SS (setup) and FF (hold).
      - 61.0%
    * - 1
      - as 0, with spare cells
-     - 
+     - +24.8
      - +18.2 / +8.8
      - 21,446, 3,579.9 um2
      - 61.3%
@@ -77,7 +77,7 @@ to routing. Slacks are the routing stage's own at SS (setup) and FF (hold).
      - 63.2%
    * - 3
      - grade RTL, 92.286 x 69.120 um
-     - 
+     - +31.2
      - +26.7 / +10.1
      - 21,118, 3,687.9 um2
      - 58.2%
