@@ -36,7 +36,24 @@ What differs from 1.1:
 Status
 ~~~~~~
 
-Release 2.0 is commit 924cfaf. STATUS_TEXT
+Release 2.0 is commit 924cfaf, and it is signed off at both levels. In a
+clean clone with an empty build folder and ``THREADS=8``, ``make -k
+signoff-2.0 RELEASE=1`` ran the sign-off command with ``--release`` on both
+grade configurations and the project's checks on the grade's layouts:
+
+- ``siso_tile_1ghz``: SIGNOFF PASS, 28 passed, with the outline goal of
+  6,378.8 um2 judged.
+- ``siso_top_1ghz``: SIGNOFF PASS, 30 passed, with the block outline goal
+  and the levels check on the grade tile's run.
+- Flat timing (setup +26.7 ps at SS, hold +9.8 ps at FF, skew 69.6 ps),
+  scan shift through all 48 chains, the four-state reset simulation, every
+  target check, the drop-in check against 1.0's outline, pins and SRAM
+  places, and the spare-cell count passed.
+- ``make handoff-2.0`` built the grade's views with their manifest.
+
+The same run rebuilt the 1.0 layouts and the 1.1 ECO tile with the SHA-256
+sums of the 1.1 release run. The verdict lines and figures are in
+``runs/release-2.0.rst``.
 
 Known limits of 2.0
 ~~~~~~~~~~~~~~~~~~~

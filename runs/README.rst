@@ -303,3 +303,14 @@ this table.
      - 0
      - tile 3,687.9, top 4,541.3
      - ``release-2.0.rst``
+   * - release 2.0, ``make -k signoff-2.0 RELEASE=1``, commit 924cfaf
+     - tile and top
+     - release sign-off: tile PASS, top PASS; 2.0 project, drop-in and
+       spare-cell checks pass; ``make handoff-2.0`` passes
+     - tile +34.2, top +73.1
+     - 0
+     - tile +9.8, top +8.6
+     - 0
+     - 0
+     - tile 3,687.9, top 4,537.5
+     - ``release-2.0.rst``

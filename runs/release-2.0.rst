@@ -206,3 +206,133 @@ Failures on the way
   The scan ports now take a token 100 ps outside the block in functional
   mode, and the top was laid out again with it. CI on a clean clone of
   commit b5d08f2 failed the same way at ``early-top`` (16 passed, 1 failed).
+
+Release run
+-----------
+
+The release run was made in a clean clone of commit dab5d3b, with ``build/``
+an empty folder and ``THREADS=8``:
+
+1. ``make finish-tile``, then ``make finish-top eco-tile``: the 1.0 levels
+   and the 1.1 ECO tile from synthesis to GDS (8 minutes), then ``make
+   grade-top``: both grade levels to GDS and their views (7 minutes).
+2. The clone was then brought to commit 924cfaf, which adds only the top's
+   recorded figures to ``runs/signoff.csv``; no build input changed.
+3. ``make -k signoff-2.0 RELEASE=1 THREADS=8``: ``signoff run --release`` on
+   ``siso_tile_1ghz`` and then ``siso_top_1ghz``, each into its own folder,
+   and the project's checks on the grade's layouts. It took 59 minutes (16:27 to 17:26).
+4. ``make handoff-2.0``, then ``make spare-check-broken grade-frame-broken``.
+
+The five SHA-256 sums of the 1.0 and 1.1 layouts equal those of the 1.1
+release run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - SHA-256
+   * - ``build/siso_tile/synth/netlist.v``
+     - d014f2dda78284b3b731cc89d7133dff5abf0a374a376d899c4f1259547dbc7a
+   * - ``build/siso_tile/final.def``
+     - 218880c6bc9b2a4ce798aad0531d4794cc9d3583994726e5816a9f489eab6d05
+   * - ``build/siso_top/synth/netlist.v``
+     - 247c789ab5786d31b0b88670ad331305337609bc29a76712368112e5e66be2df
+   * - ``build/siso_top/final.def``
+     - 0999d9cde72e1bc0f7892cea4dfef718643df2e502e40d3a7edd9e216706519c
+   * - ``build/1.1/siso_tile/final.def``
+     - c03652a76d916b512defce16d5a506748c80f8242bd6d27825627534fb365ac8
+
+The grade's layouts in the clean clone are byte-identical to those of the
+working build that the figure records came from (tile and top ``final.def``
+and ``final.gds``).
+
+Not run in this release run: the sign-off command on 1.0 and 1.1. ``make
+signoff`` runs them before the grade, six sign-off runs in all, about three
+and a half hours one after another, which did not fit in the session with the
+grade's own runs. Their layouts are byte-identical to the 1.1 release run's,
+which signed them off.
+
+Verdicts::
+
+    SIGNOFF PASS siso_tile_1ghz: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS siso_top_1ghz: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    PASS  flat-timing (2.0)
+    PASS  scan-sim (2.0)
+    PASS  reset-sim (2.0)
+    PASS  target-checks (2.0)
+    PASS  project-checks-2.0
+    compare_placement: 359 pins, 11 macros and the outline compared, 0 differences
+    175 spare gates and 50 tie cells in 25 groups, 50 spare nets
+    140 spare gates and 40 tie cells in 20 groups, 40 spare nets
+    PASS  grade-checks
+    spare-check-broken: the check fails on the missing spare gate, as it must
+    grade-frame-broken: the check fails on the moved SRAM, as it must
+
+``make handoff-2.0`` built 21 files and the manifest in
+``build/2.0/handoff``. The clone stayed clean.
+
+Figures of the grade, from this run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Tile
+     - Top
+   * - setup slack at SS, 1.000 ns
+     - +34.2 ps (``pass_table`` to ``u_forward_bmu.sums``)
+     - +73.1 ps (``smp_valid`` to the sample feeder's clock gate)
+   * - hold slack at FF
+     - +9.8 ps
+     - +8.6 ps
+   * - flat timing
+     - setup +26.7 ps (SS), hold +9.8 ps (FF), skew 69.6 ps (SS), 45.7 ps
+       (FF)
+     -
+   * - bench
+     - 7.385 steps per cycle (6.400 end to end), 3,328 cycles, stall latency 4
+     - same bench
+   * - synthesized cells
+     - 19,162
+     - 13,901
+   * - routed cell area
+     - 3,687.9 um2 (21,118 cells, 58.2% of the core)
+     - 4,537.5 um2
+   * - power at TT on the workload
+     - 9.28 mW
+     - 130.4 mW (tiles at 9.28 mW each; SRAMs estimated)
+   * - static IR drop
+     - 0.49% (limit 1.0%)
+     - 1.24% (limit 2.0%; estimate, SRAM power assumed)
+   * - SLVT share
+     - 0.3%
+     - 0.0% (block 0.3%)
+   * - coverage, lines and branches
+     - 100%
+     - 100% (two reasoned exclusions, as 1.0)
+   * - mutants
+     - 30 of 30, 19 of 20 (survivor #107)
+     - 30 of 30 (two set aside by rule), 18 of 20 (survivors #98, #102)
+   * - spare cells on the routed layout
+     - 175 gates, 50 tie cells, 25 groups
+     - 140 gates, 40 tie cells, 20 groups
+
+Mutant survivors
+~~~~~~~~~~~~~~~~
+
+- Tile #107 (``run_q`` stuck at 1 in the ``bnd_in`` enable), as in 1.0: the
+  top holds ``bnd_in`` through a stall.
+- Top #1, in the working run of the first top layout: bit 1 of
+  ``backward_length - 1`` stuck at 1 in tile 1's control. At W = 24 the
+  window lengths are 24 and 8, and 23 and 7 both have bit 1 set, so no input
+  of this block tells the mutant apart. The release run set #1 and #30 aside
+  by the command's rule and drew others.
+- Top #98: ``product_valid`` of a BMU leaving reset at 1, the same as 1.0's
+  #97 in the new numbering: the stray step is overwritten before any pass
+  starts.
+- Top #102: the sequencer's ``last_slot_q`` loads ``plan_slot_q`` on every
+  cycle without a pass start instead of at a pass start. It is read only when
+  both slots have a ready pass. It was not analysed to the end, and it is not
+  shown equivalent.
+
+The bench is locked for the grade, so no run was added for these.
