@@ -143,6 +143,24 @@ $(BUILD)/%/final.gds: $(BUILD)/%/gds.stamp
 $(BUILD)/siso_tile/siso_tile.gds: $(BUILD)/siso_tile/final.gds
 	cp $< $@
 
+# TILE UNIT BENCH
+# Eight tiles side by side against the model of each release, with the
+# latencies of its BMU depth, at each window length of UNIT_WINDOWS. The
+# broken run changes one expected LLR of each scenario and passes only if
+# every run catches it.
+UNIT_WINDOWS ?= 16 20 24
+.PHONY: tile-unit tile-unit-broken
+
+tile-unit: eco-sources grade-sources
+	@failed=0; \
+	for release in 1.0 1.1 2.0; do \
+	    python3 tests/tile/run_tile_unit.py --release $$release --window $(UNIT_WINDOWS) || failed=1; \
+	done; \
+	[ $$failed -eq 0 ]
+
+tile-unit-broken: grade-sources
+	python3 tests/tile/run_tile_unit.py --release 2.0 --window 24 --corrupt
+
 clean:
 	rm -rf $(BUILD)/siso_tile $(BUILD)/siso_top
 -include signoff.mk

@@ -424,4 +424,5 @@ at 1.000 ns: the trial runs of ``runs/release-2.0.rst`` and its release run.
      - low
      - The grade adds no top stage, so the sequencer is unchanged. The tile
        adds one cycle of latency.
-     - ``test=workload``: 3,320 cycles, 7.402 steps per cycle
+     - ``test=workload``: 3,320 cycles at 1.176 ns (7.402 steps per
+       cycle), and 3,328 at 1.000 ns (7.385) in the release run of 2.0

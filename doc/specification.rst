@@ -769,9 +769,28 @@ where the synthesis puts them.
 
 A user sees every extrinsic beat, and every boundary metric between the tiles,
 one cycle later than in 1.1. The values and their order are unchanged. The
-workload of the bench takes 3,320 cycles instead of 3,319, which gives 7.402
-steps per cycle sustained (6.413 end to end). The stall latency stays at 4
-cycles, because the stall path and its four edges are unchanged.
+stall latency stays at 4 cycles, because the stall path and its four edges
+are unchanged. The workload of the bench takes these cycles from frame 0's
+last sample to frame 1's last extrinsic beat:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - at 1.176 ns
+     - at 1.000 ns
+   * - 1.1
+     - 3,319 (7.405 steps per cycle), release run of 1.1
+     - 3,327
+   * - 2.0
+     - 3,320
+     - 3,328 (7.385 steps per cycle, 6.400 end to end), release run of 2.0
+
+The counts without a run named come from the compiled sign-off benches of
+those two release runs, run again with ``+period_ns``. The grade's RTL adds
+one cycle, and the shorter core period eight more, for either RTL; the
+bench's AHB clock stays at 2.500 ns. The cause of the eight within the bench
+was not traced.
 
 Floorplan of the grade
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -7,10 +7,11 @@ import sys
 import time
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
-sys.path.insert(0, os.path.join(ROOT, "model"))
 
-import siso_model as model
-import gen_cases as cases
+# The model is imported in main(), from the folder of the release under test:
+# model/ for 1.0, or the patched copy that make grade-sources writes.
+model = None
+cases = None
 
 TILE_SOURCES = ["siso_pkg", "siso_clock_gate", "siso_window_buffer", "siso_acs", "siso_bmu", "siso_extrinsic",
                 "siso_llr_reverse", "siso_tile_control", "siso_tile"]
@@ -139,17 +140,18 @@ def write_vectors(passes, window, folder, seed, corrupt=False):
 
 
 # SIMULATION
-def build(simulator, window, folder, rtl):
+def build(simulator, window, folder, rtl, bmu_depth):
     sources = [os.path.join(rtl, name + ".sv") for name in TILE_SOURCES] + [CELLS, BENCH]
     os.makedirs(folder, exist_ok=True)
     if simulator == "icarus":
         binary = os.path.join(folder, "bench.vvp")
         command = ["iverilog", "-g2012", "-s", "siso_tile_unit_tb", f"-Psiso_tile_unit_tb.WINDOW={window}",
-                   "-o", binary] + sources
+                   f"-Psiso_tile_unit_tb.BMU_DEPTH={bmu_depth}", "-o", binary] + sources
         run = ["vvp", "-n", binary]
     else:
         command = ["verilator", "--binary", "--timing", "--assert", "-j", "4", "--top-module", "siso_tile_unit_tb",
-                   f"-GWINDOW={window}", "-Wno-fatal", "-Wno-lint", "-Wno-style", "--Mdir", folder] + sources
+                   f"-GWINDOW={window}", f"-GBMU_DEPTH={bmu_depth}", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+                   "--Mdir", folder] + sources
         run = [os.path.join(folder, "Vsiso_tile_unit_tb")]
     result = subprocess.run(command, capture_output=True, text=True)
     if result.returncode != 0:
@@ -177,13 +179,38 @@ def main():
     parser.add_argument("--simulator", choices=["icarus", "verilator"], default="verilator")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--corrupt", action="store_true", help="change one expected LLR, so that every run must fail")
-    parser.add_argument("--rtl", default=os.path.join(ROOT, "rtl"))
-    parser.add_argument("--out", default=os.path.join(ROOT, "build", "tile", "unit"))
+    parser.add_argument("--release", choices=["1.0", "1.1", "2.0"], default="1.0",
+                        help="1.0: rtl/ and model/; 1.1 and 2.0: the patched copies that make eco-sources and "
+                             "make grade-sources write under build/")
+    parser.add_argument("--rtl", help="RTL folder, in place of the release's")
+    parser.add_argument("--model", help="folder of siso_model.py, in place of the release's")
+    parser.add_argument("--bmu-depth", type=int, help="register stages of the tile's BMU, in place of the release's")
+    parser.add_argument("--out", help="build folder, in place of build/tile/unit-RELEASE")
     args = parser.parse_args()
+
+    # 1.1 clips the extrinsic output to -31 to 31, and the 1 GHz grade keeps
+    # that function with a BMU of five stages.
+    sources = {"1.0": (ROOT, 4, "make"), "1.1": (os.path.join(ROOT, "build", "1.1"), 4, "make eco-sources"),
+               "2.0": (os.path.join(ROOT, "build", "2.0"), 5, "make grade-sources")}
+    base, depth, maker = sources[args.release]
+    args.rtl = args.rtl or os.path.join(base, "rtl")
+    args.model = args.model or os.path.join(base, "model")
+    args.bmu_depth = args.bmu_depth or depth
+    args.out = args.out or os.path.join(ROOT, "build", "tile", f"unit-{args.release}")
+    for needed in (os.path.join(args.rtl, "siso_tile.sv"), os.path.join(args.model, "siso_model.py")):
+        if not os.path.isfile(needed):
+            raise SystemExit(f"{needed} is missing: run {maker} first")
+
+    global model, cases
+    sys.path.insert(0, args.model)
+    import siso_model as model
+    import gen_cases as cases
+    print(f"RTL {args.rtl}, model {model.__file__}, BMU depth {args.bmu_depth}")
 
     failures = 0
     for window in args.window:
-        run = build(args.simulator, window, os.path.join(args.out, f"{args.simulator}_w{window}"), args.rtl)
+        run = build(args.simulator, window, os.path.join(args.out, f"{args.simulator}_w{window}"), args.rtl,
+                    args.bmu_depth)
         for name in args.scenario:
             passes, stall = scenario_passes(name)
             vectors = os.path.join(args.out, f"w{window}_{name}")

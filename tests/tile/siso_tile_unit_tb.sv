@@ -4,6 +4,9 @@
 module siso_tile_unit_tb;
 
   parameter int WINDOW = 16;
+  // Register stages of the tile's BMU: 4 in 1.0 and 1.1, 5 in the 1 GHz
+  // grade, whose every output leaves one cycle later.
+  parameter int BMU_DEPTH = 4;
 
   localparam int TILES      = 8;
   localparam int STEPS      = 512;
@@ -15,9 +18,12 @@ module siso_tile_unit_tb;
   // Active edges from the one that samples a step to the one at which the
   // bench sees its LLR, that is the tile's latency of 2 W + 8 plus one. The
   // final alpha is seen 6 edges after step 511, and beta at the start of a
-  // window of n steps W + n + 5 edges after the window's first step.
-  localparam int CAPTURE_LATENCY = 2 * WINDOW + 9;
-  localparam int FORWARD_LATENCY = 6;
+  // window of n steps W + n + 5 edges after the window's first step. Each
+  // BMU stage beyond four adds one edge to all three.
+  localparam int EXTRA_STAGES    = BMU_DEPTH - 4;
+  localparam int CAPTURE_LATENCY = 2 * WINDOW + 9 + EXTRA_STAGES;
+  localparam int FORWARD_LATENCY = 6 + EXTRA_STAGES;
+  localparam int BETA_LATENCY    = 5 + EXTRA_STAGES;
 
   // VECTORS
   logic [31:0]  counts [2];
@@ -288,11 +294,11 @@ module siso_tile_unit_tb;
             int length;
             first_step = (index % WINDOWS) * WINDOW;
             length     = (STEPS - first_step < WINDOW) ? STEPS - first_step : WINDOW;
-            if (active_edges - sample_edge[(index / WINDOWS) * STEPS + first_step] != WINDOW + length + 5) begin
+            if (active_edges - sample_edge[(index / WINDOWS) * STEPS + first_step] != WINDOW + length + BETA_LATENCY) begin
               if (errors < 20)
                 $display("mismatch: pass %0d tile %0d window %0d beta after %0d active edges, expected %0d",
                          index / WINDOWS, t, index % WINDOWS,
-                         active_edges - sample_edge[(index / WINDOWS) * STEPS + first_step], WINDOW + length + 5);
+                         active_edges - sample_edge[(index / WINDOWS) * STEPS + first_step], WINDOW + length + BETA_LATENCY);
               errors++;
             end
             bnd_got[index * TILES + t] <= bnd_out[t];
