@@ -154,12 +154,60 @@ UNIT_WINDOWS ?= 16 20 24
 tile-unit: eco-sources grade-sources
 	@failed=0; \
 	for release in 1.0 1.1 2.0; do \
-	    python3 tests/tile/run_tile_unit.py --release $$release --window $(UNIT_WINDOWS) || failed=1; \
+	    SIM_RUN='$(SIM_RUN)' python3 tests/tile/run_tile_unit.py --release $$release --window $(UNIT_WINDOWS) \
+	        || failed=1; \
 	done; \
 	[ $$failed -eq 0 ]
 
 tile-unit-broken: grade-sources
-	python3 tests/tile/run_tile_unit.py --release 2.0 --window 24 --corrupt
+	SIM_RUN='$(SIM_RUN)' python3 tests/tile/run_tile_unit.py --release 2.0 --window 24 --corrupt
+
+# SEQUENCER UNIT BENCH
+# The slot choice at a tie, at every phase of the period, without and with
+# stalls. The broken run takes a copy of the sequencer whose last_slot_q
+# loads on every cycle without a pass start (top mutant #102 of the grade's
+# sign-off) and passes only if both runs fail.
+SEQUENCER_DIR = $(BUILD)/verif/sequencer
+SEQUENCER_FILES = rtl/siso_clock_gate.sv $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+    tests/sequencer/siso_sequencer_unit_tb.sv
+SEQUENCER_ARGS_calm = +stall=0 +seed=1
+SEQUENCER_ARGS_stalled = +stall=10 +seed=2
+.PHONY: sequencer-unit sequencer-unit-broken
+
+# $(call sequencer_list,NAME,SEQUENCER,RUN)
+sequencer_list = mkdir -p $(SEQUENCER_DIR) && \
+    printf '%s\n' $(2) $(SEQUENCER_FILES) $(SEQUENCER_ARGS_$(3)) > $(SEQUENCER_DIR)/$(1)_$(3).f
+
+# $(call sequencer_run,RUN)
+define sequencer_run
+	@$(call sequencer_list,unit,rtl/siso_sequencer.sv,$(1))
+	$(call simulate,siso_sequencer_unit_tb,$(SEQUENCER_DIR)/unit_$(1).f,$(SEQUENCER_DIR)/unit_$(1).log)
+	@grep -H '^BENCH PASS' $(SEQUENCER_DIR)/unit_$(1).log
+endef
+
+# $(call sequencer_broken_run,RUN)
+define sequencer_broken_run
+	@$(call sequencer_list,broken,$(SEQUENCER_DIR)/broken_sequencer.sv,$(1))
+	@if $(call sim_command,siso_sequencer_unit_tb,$(SEQUENCER_DIR)/broken_$(1).f,$(SEQUENCER_DIR)/broken_$(1).log); then \
+	    echo "sequencer-unit-broken: the $(1) run passed the broken sequencer"; exit 1; \
+	else \
+	    grep -m2 '^ERROR: first' $(SEQUENCER_DIR)/broken_$(1).log; \
+	    grep -H '^BENCH FAIL' $(SEQUENCER_DIR)/broken_$(1).log; \
+	fi
+endef
+
+sequencer-unit:
+	$(call sequencer_run,calm)
+	$(call sequencer_run,stalled)
+
+sequencer-unit-broken:
+	@mkdir -p $(SEQUENCER_DIR)
+	sed '/^      if (begin_pass) begin$$/{N;s/if (begin_pass) begin\(\n        last_slot_q <= plan_slot_q;\)/if (!begin_pass) begin\1/}' \
+	    rtl/siso_sequencer.sv > $(SEQUENCER_DIR)/broken_sequencer.sv
+	@grep -c 'if (!begin_pass) begin' $(SEQUENCER_DIR)/broken_sequencer.sv | grep -qx 1 \
+	    || { echo "sequencer-unit-broken: the last_slot_q update is not found once"; exit 1; }
+	$(call sequencer_broken_run,calm)
+	$(call sequencer_broken_run,stalled)
 
 clean:
 	rm -rf $(BUILD)/siso_tile $(BUILD)/siso_top

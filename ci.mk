@@ -3,7 +3,7 @@ THREADS ?= 4
 BUILD ?= build
 CI_DIR = $(BUILD)/ci
 CI_SOURCE_STEPS = signoff-tile signoff-top signoff-tile-1.1 signoff-top-1.1 cases-1.1 signoff-tile-2.0 signoff-top-2.0 \
-    tile-unit
+    tile-unit sequencer-unit
 CI_FLOW_STEPS = place-tile equivalence-tile early-tile synth-top early-top floorplan-tile abstract-tile \
     floorplan-top slvt-share target-checks
 CI_STEPS = $(CI_SOURCE_STEPS) $(CI_FLOW_STEPS)
@@ -76,6 +76,11 @@ ci-grade-sources:
 # TILE UNIT BENCH, W = 24, on 1.0, 1.1 and the grade, and a broken run
 ci-tile-unit: ci-eco-sources ci-grade-sources
 	$(MAKE) --no-print-directory tile-unit tile-unit-broken UNIT_WINDOWS=24
+	$(ci_passed)
+
+# SEQUENCER UNIT BENCH, and its run on the broken copy
+ci-sequencer-unit:
+	$(MAKE) --no-print-directory sequencer-unit sequencer-unit-broken
 	$(ci_passed)
 
 # GRADE'S TILE THROUGH GLOBAL PLACEMENT

@@ -64,8 +64,9 @@ Known limits of 2.0
   1.0's 931-flop chains at the same shift clock.
 - The scan ports take a token 100 ps outside the block in functional mode,
   where they carry no data.
-- Top mutant #102 survives and was not analysed to the end
-  (``runs/release-2.0.rst``).
+- Top mutant #102 survives the sign-off's mutant check. It breaks the slot
+  choice at a tie, which the locked bench does not reach. The project's
+  sequencer unit bench kills it (``runs/release-2.0.rst``).
 - The limits of 1.0 below hold for 2.0 too.
 
 

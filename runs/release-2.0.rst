@@ -332,7 +332,33 @@ Mutant survivors
   starts.
 - Top #102: the sequencer's ``last_slot_q`` loads ``plan_slot_q`` on every
   cycle without a pass start instead of at a pass start. It is read only when
-  both slots have a ready pass. It was not analysed to the end, and it is not
-  shown equivalent.
+  both slots have a ready pass. While both wait, the mutant's ``last_slot_q``
+  then flips on every cycle, so at a period boundary it starts the slot that
+  ran last for half of the cycles at which the tie can begin. This breaks the
+  rule that a tie goes to the slot that did not run last. It is a real fault
+  that the locked bench does not reach: in its runs one slot is still
+  running whenever the other becomes ready.
 
-The bench is locked for the grade, so no run was added for these.
+The bench is locked for the grade, so no run was added to it. For #102 we
+added a unit bench of the sequencer (``make sequencer-unit``,
+``tests/sequencer``). Each case runs pass 1 of both slots, holds both slots'
+a priori, and returns it to both in one cycle, 0 to 47 cycles after both
+began to wait. Passes 2 and 3 must then start in the order of pass 1. Both
+runs (no stalls, and 10% stalls) pass the RTL with 96 cases each, and
+``make sequencer-unit-broken`` applies #102 to a copy of the sequencer,
+where both runs fail (192 and 202 errors). The sign-off's mutant check
+still reads only the locked bench, so its count is unchanged.
+
+Tile unit bench
+~~~~~~~~~~~~~~~
+
+``make tile-unit`` runs eight tiles side by side against the model of 1.0,
+1.1 and the grade, at W = 16, 20 and 24, in three scenarios each: a single
+frame, two carriers across a pass seam with 20% stalls, and the extreme
+channel and spread tables with 10% stalls. The bench checks every LLR,
+boundary beta and final alpha, and the latency of each. It takes the BMU
+depth as a parameter, so the grade's LLRs are checked at 2 W + 9 cycles and
+1.0's and 1.1's at 2 W + 8. All 27 runs pass in the simulator, and
+``make tile-unit-broken`` changes one expected LLR in each grade scenario at
+W = 24 and is caught in all three. The same bench run with the grade's RTL
+against the 1.0 model fails on the clip at -31, as it must.

@@ -2,6 +2,7 @@
 import argparse
 import os
 import random
+import shlex
 import subprocess
 import sys
 import time
@@ -140,33 +141,21 @@ def write_vectors(passes, window, folder, seed, corrupt=False):
 
 
 # SIMULATION
-def build(simulator, window, folder, rtl, bmu_depth):
-    sources = [os.path.join(rtl, name + ".sv") for name in TILE_SOURCES] + [CELLS, BENCH]
+# The simulator command comes from make (SIM_RUN), which adds the file list
+# and the top. Sources, parameters and plusargs all go into the list.
+def simulate(command, folder, sources, parameters, plusargs):
     os.makedirs(folder, exist_ok=True)
-    if simulator == "icarus":
-        binary = os.path.join(folder, "bench.vvp")
-        command = ["iverilog", "-g2012", "-s", "siso_tile_unit_tb", f"-Psiso_tile_unit_tb.WINDOW={window}",
-                   f"-Psiso_tile_unit_tb.BMU_DEPTH={bmu_depth}", "-o", binary] + sources
-        run = ["vvp", "-n", binary]
-    else:
-        command = ["verilator", "--binary", "--timing", "--assert", "-j", "4", "--top-module", "siso_tile_unit_tb",
-                   f"-GWINDOW={window}", f"-GBMU_DEPTH={bmu_depth}", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-                   "--Mdir", folder] + sources
-        run = [os.path.join(folder, "Vsiso_tile_unit_tb")]
-    result = subprocess.run(command, capture_output=True, text=True)
-    if result.returncode != 0:
-        sys.stdout.write(result.stdout + result.stderr)
-        raise SystemExit(f"build for W = {window} failed")
-    return run
-
-
-def simulate(run, vectors, stall, seed):
-    result = subprocess.run(run + [f"+vectors={vectors}", f"+stall={stall}", f"+seed={seed}"],
+    file_list = os.path.join(folder, "files.f")
+    with open(file_list, "w") as out:
+        out.write("\n".join(sources + [f"-G{name}={value}" for name, value in parameters.items()]
+                             + [f"+{name}={value}" for name, value in plusargs.items()]) + "\n")
+    result = subprocess.run(shlex.split(command) + ["-f", file_list, "--top", "siso_tile_unit_tb"],
                             capture_output=True, text=True)
     lines = (result.stdout + result.stderr).splitlines()
+    with open(os.path.join(folder, "sim.log"), "w") as log:
+        log.write("\n".join(lines) + "\n")
     verdict = [line for line in lines if line.startswith("BENCH ")]
-    # Icarus reports a failed assertion and runs on, so its messages count too.
-    failed_checks = [line for line in lines if "ERROR:" in line or "%Error" in line]
+    failed_checks = [line for line in lines if line.startswith(("ERROR", "error", "%Error"))]
     passed = (result.returncode == 0 and bool(verdict) and verdict[-1].startswith("BENCH PASS")
               and not failed_checks)
     return passed, lines
@@ -176,7 +165,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--window", type=int, nargs="+", default=[16, 20, 24])
     parser.add_argument("--scenario", nargs="+", default=["single", "seam", "extremes"])
-    parser.add_argument("--simulator", choices=["icarus", "verilator"], default="verilator")
+    parser.add_argument("--simulator-command", default=os.environ.get("SIM_RUN"),
+                        help="the command that compiles and runs a bench, without file list and top "
+                             "(make tile-unit gives it)")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--corrupt", action="store_true", help="change one expected LLR, so that every run must fail")
     parser.add_argument("--release", choices=["1.0", "1.1", "2.0"], default="1.0",
@@ -196,7 +187,9 @@ def main():
     args.rtl = args.rtl or os.path.join(base, "rtl")
     args.model = args.model or os.path.join(base, "model")
     args.bmu_depth = args.bmu_depth or depth
-    args.out = args.out or os.path.join(ROOT, "build", "tile", f"unit-{args.release}")
+    args.out = args.out or os.path.join(ROOT, "build", "tile", f"unit-{args.release}" + ("-broken" * args.corrupt))
+    if not args.simulator_command:
+        raise SystemExit("no simulator command: run make tile-unit, or give --simulator-command")
     for needed in (os.path.join(args.rtl, "siso_tile.sv"), os.path.join(args.model, "siso_model.py")):
         if not os.path.isfile(needed):
             raise SystemExit(f"{needed} is missing: run {maker} first")
@@ -208,17 +201,19 @@ def main():
     print(f"RTL {args.rtl}, model {model.__file__}, BMU depth {args.bmu_depth}")
 
     failures = 0
+    sources = [os.path.join(args.rtl, name + ".sv") for name in TILE_SOURCES] + [CELLS, BENCH]
     for window in args.window:
-        run = build(args.simulator, window, os.path.join(args.out, f"{args.simulator}_w{window}"), args.rtl,
-                    args.bmu_depth)
         for name in args.scenario:
             passes, stall = scenario_passes(name)
             vectors = os.path.join(args.out, f"w{window}_{name}")
             write_vectors(passes, window, vectors, args.seed, args.corrupt)
             began = time.time()
-            passed, lines = simulate(run, vectors, stall, args.seed)
+            passed, lines = simulate(args.simulator_command, vectors, sources,
+                                     {"WINDOW": window, "BMU_DEPTH": args.bmu_depth},
+                                     {"vectors": vectors, "stall": stall, "seed": args.seed})
+            # A broken run counts as caught only where the bench itself reports a mismatch.
             if args.corrupt:
-                passed = not passed
+                passed = not passed and any(line.startswith("mismatch") for line in lines)
             figures = " ".join(line.split(None, 1)[1] for line in lines if line.startswith("FIGURE"))
             verdict = ("caught" if passed else "MISSED") if args.corrupt else ("pass" if passed else "FAIL")
             print(f"W={window} {name:9s} {verdict}  {time.time() - began:5.1f} s  {figures}")
