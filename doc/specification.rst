@@ -788,9 +788,13 @@ last sample to frame 1's last extrinsic beat:
 
 The counts without a run named come from the compiled sign-off benches of
 those two release runs, run again with ``+period_ns``. The grade's RTL adds
-one cycle, and the shorter core period eight more, for either RTL; the
-bench's AHB clock stays at 2.500 ns. The cause of the eight within the bench
-was not traced.
+one cycle. The other eight come from the bench, not from the design. A pass
+starts only on the 24-cycle period grid, and the bench's set-up over AHB
+(2.500 ns clock) takes a fixed time in ns, so the core period moves frame
+0's samples against that grid. Run at periods from 0.990 to 1.176 ns, the
+grade's bench gives 3,328 to 3,339 cycles up to 1.120 ns, rising by about
+one cycle for each 10 ps, then 3,317 at 1.140 ns and 3,320 at 1.176 ns.
+Every count stays above 7.2 steps per cycle.
 
 Floorplan of the grade
 ~~~~~~~~~~~~~~~~~~~~~~
