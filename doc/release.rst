@@ -58,8 +58,9 @@ sums of the 1.1 release run. The verdict lines and figures are in
 Known limits of 2.0
 ~~~~~~~~~~~~~~~~~~~
 
-- The sign-off of 1.0 and 1.1 was not run again with the grade's; their
-  layouts were rebuilt byte-identical to the 1.1 release run.
+- One ``make -k signoff RELEASE=1`` of commit 09cfaa3 signed off 1.0, 1.1
+  and 2.0 together, and rebuilt the 1.0 and 1.1 layouts byte-identical to
+  the 1.1 release run (``runs/release-2.0.rst``).
 - The tile's scan chains hold up to 1,045 flops, 4.5% more shift time than
   1.0's 931-flop chains at the same shift clock.
 - The scan ports take a token 100 ps outside the block in functional mode,

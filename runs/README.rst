@@ -314,3 +314,14 @@ this table.
      - 0
      - tile 3,687.9, top 4,537.5
      - ``release-2.0.rst``
+   * - every release, ``make -k signoff RELEASE=1``, commit 09cfaa3
+     - 1.0, 1.1 and 2.0, tile and top
+     - six sign-offs PASS (1.1 and 2.0 under ``--release``); project checks
+       of each release pass; 1.0 and 1.1 sums repeated
+     - 2.0 tile +34.2, top +73.1
+     - 0
+     - 2.0 tile +9.8, top +8.6
+     - 0
+     - 0
+     - 2.0 tile 3,687.9, top 4,537.5
+     - ``release-2.0.rst``

@@ -248,9 +248,9 @@ and ``final.gds``).
 
 Not run in this release run: the sign-off command on 1.0 and 1.1. ``make
 signoff`` runs them before the grade, six sign-off runs in all, about three
-and a half hours one after another, which did not fit in the session with the
-grade's own runs. Their layouts are byte-identical to the 1.1 release run's,
-which signed them off.
+hours one after another. Their layouts are byte-identical to the 1.1 release
+run's, which signed them off. The whole ``make signoff`` was run later, and
+passed every level (Sign-off of every release in one run, below).
 
 Verdicts::
 
@@ -362,3 +362,92 @@ depth as a parameter, so the grade's LLRs are checked at 2 W + 9 cycles and
 ``make tile-unit-broken`` changes one expected LLR in each grade scenario at
 W = 24 and is caught in all three. The same bench run with the grade's RTL
 against the 1.0 model fails on the clip at -31, as it must.
+
+Sign-off of every release in one run
+------------------------------------
+
+The release run above ran only the grade's sign-off. To show that ``make
+signoff`` still signs off 1.0 and 1.1 beside the grade, we ran it whole in a
+clean clone of commit 09cfaa3, with ``build/`` an empty folder. That commit
+holds the sources of 924cfaf and this record's first version. The command
+was ``make -k signoff RELEASE=1 THREADS=8``, followed by ``make handoff-2.0``
+and ``make spare-check-broken grade-frame-broken``. It took 177 minutes
+(18:04 to 21:01) and exited 0. Memory in use, sampled every 30 s from
+19:05 on (after the 1.0 sign-off), peaked at 18.7 GB. The
+six sign-offs ran one after the other, each into its own folder::
+
+    SIGNOFF PASS siso_tile: 28 passed; not applicable: frozen, macros, antenna,
+    rebuilt, levels, faults
+    SIGNOFF PASS siso_top: 30 passed; not applicable: frozen, antenna, rebuilt,
+    faults
+    PASS  flat-timing
+    PASS  scan-sim
+    PASS  reset-sim
+    PASS  target-checks
+    SIGNOFF PASS siso_tile_1.1: 30 passed; not applicable: macros, antenna,
+    rebuilt, levels
+    SIGNOFF PASS siso_top_1.1: 31 passed; not applicable: antenna, rebuilt,
+    faults
+    PASS  project-checks-1.1
+    PASS  abstract-check-1.1
+    SIGNOFF PASS siso_tile_1ghz: 28 passed; not applicable: frozen, macros,
+    antenna, rebuilt, levels, faults
+    SIGNOFF PASS siso_top_1ghz: 30 passed; not applicable: frozen, antenna,
+    rebuilt, faults
+    PASS  project-checks-2.0
+    PASS  grade-checks
+
+The five SHA-256 sums of the 1.0 and 1.1 layouts were those of the 1.1
+release run (d014f2dd..., 218880c6..., 247c789a...,
+0999d9cd..., c03652a7...). Every sign-off passed its ``record`` check, and
+its figures equal the README's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup (ps)
+     - Hold (ps)
+     - Cell area (um2)
+     - Power at TT (mW)
+   * - ``siso_tile``
+     - +25.7
+     - +9.7
+     - 3,411.4
+     - 6.91
+   * - ``siso_top``
+     - +58.2
+     - +10.3
+     - 4,632.6
+     - 106.66
+   * - ``siso_tile_1.1``
+     - +25.7
+     - +9.7
+     - 3,411.7
+     - 6.90
+   * - ``siso_top_1.1``
+     - +58.2
+     - +10.3
+     - 4,632.6
+     - 106.60
+   * - ``siso_tile_1ghz``
+     - +34.2
+     - +9.8
+     - 3,687.9
+     - 9.28
+   * - ``siso_top_1ghz``
+     - +73.1
+     - +8.6
+     - 4,537.5
+     - 130.43
+
+Flat timing gave setup +20.9 ps (SS), hold +10.0 ps (FF) and skew 39.1 ps
+on 1.0 and 1.1, and +26.7 ps, +9.8 ps and 69.6 ps on the grade. ``make
+handoff-2.0`` wrote its 21 views and the manifest, and both broken checks
+failed as they must. The clone stayed clean, so every picture that the run
+redrew came out equal to the committed one.
+
+CI (``.ci/run`` with an empty HOME) passed on a clean clone of commit
+401e085, which adds the unit benches: 19 passed, 0 failed, in 15 minutes.
+Commits after 09cfaa3 change tests, make targets for tests, CI and
+documents. No layout input changed.
