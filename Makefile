@@ -148,7 +148,7 @@ $(BUILD)/siso_tile/siso_tile.gds: $(BUILD)/siso_tile/final.gds
 # latencies of its BMU depth, at each window length of UNIT_WINDOWS. The
 # broken run changes one expected LLR of each scenario and passes only if
 # every run catches it.
-UNIT_WINDOWS ?= 16 20 24
+UNIT_WINDOWS ?= 16 17 20 24
 .PHONY: tile-unit tile-unit-broken
 
 tile-unit: eco-sources grade-sources

@@ -353,12 +353,13 @@ Tile unit bench
 ~~~~~~~~~~~~~~~
 
 ``make tile-unit`` runs eight tiles side by side against the model of 1.0,
-1.1 and the grade, at W = 16, 20 and 24, in three scenarios each: a single
-frame, two carriers across a pass seam with 20% stalls, and the extreme
-channel and spread tables with 10% stalls. The bench checks every LLR,
+1.1 and the grade, at W = 16, 17, 20 and 24 (17 gives an odd count of 31
+windows), in three scenarios each: a single frame, two carriers across a
+pass seam with 20% stalls, and the extreme channel and spread tables with
+10% stalls. The bench checks every LLR,
 boundary beta and final alpha, and the latency of each. It takes the BMU
 depth as a parameter, so the grade's LLRs are checked at 2 W + 9 cycles and
-1.0's and 1.1's at 2 W + 8. All 27 runs pass in the simulator, and
+1.0's and 1.1's at 2 W + 8. All 36 runs pass in the simulator, and
 ``make tile-unit-broken`` changes one expected LLR in each grade scenario at
 W = 24 and is caught in all three. The same bench run with the grade's RTL
 against the 1.0 model fails on the clip at -31, as it must.
@@ -449,5 +450,7 @@ redrew came out equal to the committed one.
 
 CI (``.ci/run`` with an empty HOME) passed on a clean clone of commit
 401e085, which adds the unit benches: 19 passed, 0 failed, in 15 minutes.
+It passed again on commit e8007bf, which adds this section: 19 passed,
+0 failed, in 13 minutes.
 Commits after 09cfaa3 change tests, make targets for tests, CI and
 documents. No layout input changed.
