@@ -1,15 +1,4 @@
-// Unit testbench of the pass sequencer's slot choice (specification, Pass
-// sequencing): when both slots have a ready pass, the sequencer takes the slot
-// that did not run last, and a single ready slot is taken at once. The
-// sequencer's own assertions check that a pass starts only on a period
-// boundary and only on a ready slot.
-//
-// Each case resets the sequencer, runs pass 1 of both slots in the order
-// given by +first=, holds the a priori of both slots until both wait for it,
-// and then returns both in the same cycle, +offset= cycles after both began
-// to wait. Pass 2 and then pass 3 must start in the order of pass 1. Passes 2
-// and 3 of each slot thus always meet a tie, at every phase of the period
-// that the offsets reach.
+// Unit testbench of the sequencer's slot choice when both slots have a ready pass.
 `timescale 1ns/1ps
 
 module siso_sequencer_unit_tb;
@@ -122,7 +111,12 @@ module siso_sequencer_unit_tb;
     end
   endtask
 
-  // One case: pass 1 of both slots, first slot first, then two ties.
+  // CASE
+  // Pass 1 runs the first slot alone and the other once the first has
+  // started. Both slots then wait for a priori, which returns to both in one
+  // cycle, offset cycles after both began to wait. The tie must go to the
+  // slot that did not run last, so passes 2 and 3 start in the order of
+  // pass 1 at every phase of the period that the offsets reach.
   task automatic run_case(int first, int offset);
     int expected_slot [6];
     int expected_pass [6];
