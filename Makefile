@@ -217,3 +217,5 @@ clean:
 -include eco/eco.mk
 -include eco/bench.mk
 -include grade/grade.mk
+-include spin/spin.mk
+-include spin/bench.mk
