@@ -10,7 +10,8 @@ import time
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 
 # The model is imported in main(), from the folder of the release under test:
-# model/ for 1.0, or the patched copy that make grade-sources writes.
+# model/ for 1.0, or the patched copy that make eco-sources, grade-sources or
+# spin-sources writes.
 model = None
 cases = None
 
@@ -170,9 +171,9 @@ def main():
                              "(make tile-unit gives it)")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--corrupt", action="store_true", help="change one expected LLR, so that every run must fail")
-    parser.add_argument("--release", choices=["1.0", "1.1", "2.0"], default="1.0",
-                        help="1.0: rtl/ and model/; 1.1 and 2.0: the patched copies that make eco-sources and "
-                             "make grade-sources write under build/")
+    parser.add_argument("--release", choices=["1.0", "1.1", "2.0", "2.1"], default="1.0",
+                        help="1.0: rtl/ and model/; 1.1, 2.0 and 2.1: the patched copies that make eco-sources, "
+                             "make grade-sources and make spin-sources write under build/")
     parser.add_argument("--rtl", help="RTL folder, in place of the release's")
     parser.add_argument("--model", help="folder of siso_model.py, in place of the release's")
     parser.add_argument("--bmu-depth", type=int, help="register stages of the tile's BMU, in place of the release's")
@@ -180,9 +181,10 @@ def main():
     args = parser.parse_args()
 
     # 1.1 clips the extrinsic output to -31 to 31, and the 1 GHz grade keeps
-    # that function with a BMU of five stages.
+    # that function with a BMU of five stages. 2.1 keeps the grade's BMU.
     sources = {"1.0": (ROOT, 4, "make"), "1.1": (os.path.join(ROOT, "build", "1.1"), 4, "make eco-sources"),
-               "2.0": (os.path.join(ROOT, "build", "2.0"), 5, "make grade-sources")}
+               "2.0": (os.path.join(ROOT, "build", "2.0"), 5, "make grade-sources"),
+               "2.1": (os.path.join(ROOT, "build", "2.1"), 5, "make spin-sources")}
     base, depth, maker = sources[args.release]
     args.rtl = args.rtl or os.path.join(base, "rtl")
     args.model = args.model or os.path.join(base, "model")
