@@ -22,3 +22,19 @@ $(SPIN_BUILD)/sources.done: $(SPIN_BUILD)/sources.stamp
 	done
 	@echo "2.1 sources in $(SPIN_BUILD): $(words $(ECO_PATCHES)) + $(words $(GRADE_PATCHES)) + $(words $(SPIN_PATCHES)) patches"
 	@touch $@
+
+# TIMING STUDY
+# The output stage of the extrinsic unit on a routed tile at SS and FF, and
+# the distance from it to each spare group. STUDY_FROM names the tile's build.
+STUDY_FROM ?= $(GRADE_BUILD)
+STUDY_TABLE ?= $(SPIN_BUILD)/study/tile_$(notdir $(STUDY_FROM)).txt
+
+.PHONY: spin-study
+
+spin-study: grade-sources
+	@mkdir -p $(dir $(STUDY_TABLE))
+	@STUDY_DB=$(STUDY_FROM)/siso_tile/route.odb STUDY_SPEF=$(STUDY_FROM)/siso_tile/siso_tile.spef \
+	    STUDY_TABLE=$(STUDY_TABLE) GRADE_SETTINGS=grade/flow/siso_tile.tcl \
+	    $(call level_environment,siso_tile) SDC_FILE=$(GRADE_BUILD)/constraints/siso_tile_func.sdc \
+	    $(call layout_script,spin/siso_tile/study.tcl,$(STUDY_TABLE).log)
+	@cat $(STUDY_TABLE)
