@@ -130,6 +130,19 @@ def check(args):
     for net, members in nets.items():
         for instance, pin in members:
             pin_net[(instance, pin)] = net
+    # A gate that an ECO wired into the logic is used. Each of its inputs
+    # must still be driven, by logic or a tie cell of its group, and its
+    # output must be loaded.
+    used = set()
+    for name, (master, _) in spares.items():
+        if master in tie_masters or master not in directions:
+            continue
+        ties = {f"{args.prefix}{name.split('_')[1]}_{level}" for level in ("low", "high")}
+        for pin, direction in directions[master].items():
+            net = pin_net.get((name, pin))
+            others = [member for member in nets.get(net, []) if member != (name, pin)]
+            if (direction == "OUTPUT" and others) or (direction != "OUTPUT" and net not in ties):
+                used.add(name)
     for name, (master, _) in spares.items():
         if master not in directions:
             continue
@@ -138,6 +151,10 @@ def check(args):
             net = pin_net.get((name, pin))
             others = [member for member in nets.get(net, []) if member != (name, pin)]
             logic = [f"{i} {p}" for i, p in others if not i.startswith(args.prefix)]
+            if name in used:
+                if net is None or not others:
+                    problems.append(f"{name} {pin}: used gate with {'no net' if net is None else 'nothing else on ' + net}")
+                continue
             if logic:
                 problems.append(f"{name} {pin}: net {net} reaches logic ({', '.join(logic[:3])})")
                 continue
@@ -165,8 +182,11 @@ def check(args):
     if len(groups) != args.groups:
         problems.append(f"{len(groups)} groups found, {args.groups} expected")
 
+    if len(used) != args.used:
+        problems.append(f"{len(used)} spare gates are wired into the logic, {args.used} expected")
+
     print()
-    print(f"{'group':8s} {'x_um':>8s} {'y_um':>8s} {'w_um':>6s} {'h_um':>6s} {'cells':>5s}  state")
+    print(f"{'group':8s} {'x_um':>8s} {'y_um':>8s} {'w_um':>6s} {'h_um':>6s} {'cells':>5s} {'used':>5s} {'free':>5s}  state")
     for group, names in sorted(groups.items()):
         placed = [(spares[name][1][1] / dbu, spares[name][1][2] / dbu, *sizes.get(spares[name][0], (0.0, 0.0)))
                   for name in names if spares[name][1]]
@@ -181,11 +201,17 @@ def check(args):
             bottom = min(y for _, y, _, _ in placed)
             width = max(x + w for x, _, w, _ in placed) - left
             height = max(y + h for _, y, _, h in placed) - bottom
-            print(f"g{group:02d}     {left:8.3f} {bottom:8.3f} {width:6.2f} {height:6.2f} {len(names):5d}  {state}")
+            in_use = sum(1 for name in names if name in used)
+            gates_here = sum(1 for name in names if spares[name][0] not in tie_masters)
+            print(f"g{group:02d}     {left:8.3f} {bottom:8.3f} {width:6.2f} {height:6.2f} {len(names):5d} "
+                  f"{in_use:5d} {gates_here - in_use:5d}  {state}")
 
     gates = sum(count for master, count in found.items() if master not in tie_masters)
     print()
-    print(f"{gates} spare gates and {len(spares) - gates} tie cells in {len(groups)} groups, {len(nets)} spare nets")
+    print(f"{gates} spare gates and {len(spares) - gates} tie cells in {len(groups)} groups, {len(nets)} spare nets, "
+          f"{len(used)} gates used and {gates - len(used)} free")
+    for name in sorted(used):
+        print(f"used: {name} ({spares[name][0]})")
     for problem in problems:
         print(f"error: {problem}")
     return 1 if problems else 0
@@ -200,6 +226,7 @@ def main():
                         help="cells of one group, tie cells included")
     parser.add_argument("--reference", help="DEF in which the spare cells were placed, such as floorplan.def")
     parser.add_argument("--prefix", default="spare_")
+    parser.add_argument("--used", type=int, default=0, help="spare gates that an ECO wired into the logic")
     args = parser.parse_args()
     try:
         return check(args)
