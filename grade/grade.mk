@@ -151,7 +151,7 @@ SPARE_GROUP = $(foreach master,NAND2x1=2 NOR2x1=1 INVx1=1 AO21x1=1 OAI21x1=1 BUF
 spare_check = python3 scripts/spare_cells.py $(1) --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
     --groups $(2) --per-group $(SPARE_GROUP) --reference $(3)
 
-grade-checks: grade-top
+grade-checks: grade-top $(BUILD)/siso_top/final.def
 	python3 scripts/compare_placement.py --start $(BUILD)/siso_top/final.def --new $(GRADE_BUILD)/siso_top/final.def \
 	    --macros 'fakeram*'
 	$(call spare_check,$(GRADE_BUILD)/siso_tile/final.def,25,$(GRADE_BUILD)/siso_tile/floorplan.def)
