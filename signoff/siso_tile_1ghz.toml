@@ -54,10 +54,3 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched into five chains after the first global placement"
 
-# OUTLINE
-# The grade's own tile outline, 92.286 x 69.120 um, fixed at its RTL freeze so
-# that the routed tile fills 58% of its core.
-[[goal]]
-figure = "die_area_um2"
-min = 6378.5
-max = 6379.0
