@@ -3,7 +3,7 @@ THREADS ?= 4
 BUILD ?= build
 CI_DIR = $(BUILD)/ci
 CI_SOURCE_STEPS = signoff-tile signoff-top signoff-tile-1.1 signoff-top-1.1 cases-1.1 signoff-tile-2.0 signoff-top-2.0 \
-    tile-unit sequencer-unit
+    signoff-tile-2.1 signoff-top-2.1 cases-2.1 tile-unit sequencer-unit
 CI_FLOW_STEPS = place-tile equivalence-tile early-tile synth-top early-top floorplan-tile abstract-tile \
     floorplan-top slvt-share target-checks
 CI_STEPS = $(CI_SOURCE_STEPS) $(CI_FLOW_STEPS)
@@ -73,8 +73,26 @@ ci-signoff-top-2.0: ci-grade-sources
 ci-grade-sources:
 	$(MAKE) --no-print-directory grade-sources
 
-# TILE UNIT BENCH, W = 24, on 1.0, 1.1 and the grade, and a broken run
-ci-tile-unit: ci-eco-sources ci-grade-sources
+# RELEASE 2.1 SOURCES
+# The 2.1 cases, the exhaustive check of the scaling and its broken run.
+ci-signoff-tile-2.1: ci-spin-sources
+	signoff run signoff/siso_tile_2.1.toml --only $(SIGNOFF_SOURCE_CHECKS) -j $(THREADS) --out $(CI_DIR)/signoff/siso_tile_2.1
+	$(ci_passed)
+
+ci-signoff-top-2.1: ci-spin-sources
+	signoff run signoff/siso_top_2.1.toml --only $(SIGNOFF_SOURCE_CHECKS) -j $(THREADS) --out $(CI_DIR)/signoff/siso_top_2.1
+	$(ci_passed)
+
+ci-cases-2.1: ci-spin-sources
+	$(MAKE) --no-print-directory spin-model-test spin-cases-check scaling-check scaling-check-broken
+	$(ci_passed)
+
+.PHONY: ci-spin-sources
+ci-spin-sources:
+	$(MAKE) --no-print-directory spin-sources
+
+# TILE UNIT BENCH, W = 24, on every release, and a broken run
+ci-tile-unit: ci-eco-sources ci-grade-sources ci-spin-sources
 	$(MAKE) --no-print-directory tile-unit tile-unit-broken UNIT_WINDOWS=24
 	$(ci_passed)
 
