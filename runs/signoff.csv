@@ -47,6 +47,22 @@ siso_tile_1ghz,setup_slack_ns,0.034176
 siso_tile_1ghz,synth_cells,19162
 siso_tile_1ghz,timed_endpoints,21440
 siso_tile_1ghz,wire_length_um,115626
+siso_tile_2.1,bench_cycles,3328
+siso_tile_2.1,bench_end_to_end_steps_per_cycle,6.4
+siso_tile_2.1,bench_stall_latency_cycles,4
+siso_tile_2.1,bench_steps_per_cycle,7.385
+siso_tile_2.1,cell_area_um2,3687.92
+siso_tile_2.1,core_area_um2,6378.81
+siso_tile_2.1,die_area_um2,6378.81
+siso_tile_2.1,excepted_endpoints,0
+siso_tile_2.1,exceptions,2
+siso_tile_2.1,hold_slack_ns,0.009836
+siso_tile_2.1,period_ns,1
+siso_tile_2.1,power_mw,9.28018
+siso_tile_2.1,setup_slack_ns,0.034176
+siso_tile_2.1,synth_cells,19068
+siso_tile_2.1,timed_endpoints,21440
+siso_tile_2.1,wire_length_um,115753
 siso_top,bench_cycles,3319
 siso_top,bench_end_to_end_steps_per_cycle,6.415
 siso_top,bench_stall_latency_cycles,4
@@ -98,3 +114,19 @@ siso_top_1ghz,setup_slack_ns,0.073113
 siso_top_1ghz,synth_cells,13901
 siso_top_1ghz,timed_endpoints,34230
 siso_top_1ghz,wire_length_um,631509
+siso_top_2.1,bench_cycles,3328
+siso_top_2.1,bench_end_to_end_steps_per_cycle,6.4
+siso_top_2.1,bench_stall_latency_cycles,4
+siso_top_2.1,bench_steps_per_cycle,7.385
+siso_top_2.1,cell_area_um2,4537.46
+siso_top_2.1,core_area_um2,102101
+siso_top_2.1,die_area_um2,103532
+siso_top_2.1,excepted_endpoints,1236
+siso_top_2.1,exceptions,14
+siso_top_2.1,hold_slack_ns,0.009182
+siso_top_2.1,max_delays_ns,11
+siso_top_2.1,period_ns,1
+siso_top_2.1,setup_slack_ns,0.07335
+siso_top_2.1,synth_cells,13915
+siso_top_2.1,timed_endpoints,34230
+siso_top_2.1,wire_length_um,631663
