@@ -407,10 +407,18 @@ at 1.000 ns: the trial runs of ``runs/release-2.0.rst`` and its release run.
        ``u_tile5/step_sample[0]`` -5.3 ps, with the 1.176 ns constraints too.
        The project's flat timing gave +10.0 ps on the same layouts.
      - medium
-     - The project's flat timing is the check that judges hold across the
-       edge. Its setup (netlists, SPEF, both levels' SDC) is the one used for
-       sign-off, and the difference from the reviewer's run was not traced.
-     - flat timing ``func`` at FF on the grade's layouts
+     - Traced on the 2.0 layouts. The term that differs is the parasitics.
+       In the open timer (OpenSTA, and OpenROAD itself) each
+       ``read_spef -path`` replaces the annotation of the one before, so only
+       the last tile keeps its wires. With u_tile7's SPEF alone the tile
+       inputs give -2.8 ps and the worst path -7.4 ps, the order of the
+       reviewer's figure. The project's flat timing annotates all nine SPEFs
+       (1,877 of 217,105 drivers left, all without wires) and gives +112.4 ps
+       on the named path, +24.2 ps at the tile inputs and +9.8 ps worst, so
+       it stands and no hold miss exists. The 1.1 layouts, on which the
+       reviewer's +10.0 ps was taken, were not rebuilt for this.
+     - flat timing ``func`` at FF on the grade's layouts, and the runs of
+       one changed term each in ``runs/release-2.1.rst``
    * - G11
      - The plan gave the tile 530 ps for inputs and 410 ps for outputs, but
        35 ps of setup uncertainty leave 495 ps and 375 ps.
@@ -426,3 +434,74 @@ at 1.000 ns: the trial runs of ``runs/release-2.0.rst`` and its release run.
        adds one cycle of latency.
      - ``test=workload``: 3,320 cycles at 1.176 ns (7.402 steps per
        cycle), and 3,328 at 1.000 ns (7.385) in the release run of 2.0
+
+Release 2.1: metal-only change of the grade
+-------------------------------------------
+
+Release 2.1 rounds extrinsic ties away from zero and adds the ID register, as
+a change of the routed 2.0 layouts made with spare gates alone. Its plan was
+read by one reviewer who had no part in it, who found E1 to E5. The figures in
+the last column come from the 2.1 layouts (``runs/release-2.1.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The locked bench expects ERROR at 0x010 and half-up values, so 2.1
+       expectations written with the ECO could follow the design rather than
+       the model.
+     - high
+     - The 2.1 model, bench patch and case files were committed before any
+       ECO script (commit 537a6e4). They move 0x010 from the unmapped
+       addresses to a read-only check, and run a rounding pair at n = 4 and
+       n = 2 inside the workload run.
+     - ``make spin-bench-2.0``: every run fails on the 2.0 RTL, at 11,999
+       outputs one above the model at negative ties and 14 errors at 0x010,
+       and at nothing else. The bench check of both 2.1 sign-offs passes
+   * - E2
+     - A decrement after the clip puts five or six spare-gate levels into
+       all 144 reversal-store inputs, which had +144.6 ps on the routed 2.0
+       tile at SS.
+     - high
+     - Neither planned point was used. Synthesis folds the +4 of the
+       rounding into the carry from column 2 into column 3 of the product,
+       and at a negative tie taking X one lower only clears that carry. The
+       OR2 that formed it is replaced by an OAI21 and an inverter from the
+       nearest group, which also take z = !(s (T1 | T2 | T3)). The tie terms
+       come from eight more spares beside the multiplier.
+     - ``make spin-study``: the carry had +144.6 ps on 2.0, the new carry
+       has +40.8 ps on 2.1, and the tile's worst path stays at +26.7 ps
+   * - E3
+     - X = -1, n = 4 gives 0 by the requirement's half-up rounding and -1 in
+       2.1.
+     - medium
+     - The specification gives the rounding of each release in a table and
+       says that 2.1 departs from the requirement for negative ties. The
+       README says which releases keep the requirement's rounding.
+     - ``make scaling-check`` on the 2.0 and 2.1 RTL against their models,
+       ``make scaling-check-broken``
+   * - E4
+     - Rerouted tile nets can change the tile's abstract, against which the
+       unchanged top routing was checked.
+     - medium
+     - The 2.0 abstract blocks M1 and M2 over the whole tile. A route held
+       to M1 and M2 left 1,683 violations, since every vertical run has to
+       cross the cells' own M1. The ECO route is held to M2 and M3, and the
+       2.1 abstract is compared with 2.0's.
+     - ``make spin-checks``: size and pins unchanged, M3 blocks 4.20 um2
+       more with no top wire within 0.1 um in any of the eight tiles, M4
+       frees 1.99 um2
+   * - E5
+     - ``[frozen]`` compares with a rebuilt 2.0, and no sums of the 2.0
+       layouts were recorded.
+     - medium
+     - The sums of the 2.0 netlists, ``final.def`` and ``final.gds`` of
+       both levels are in ``spin/start.sha256``, and both ECO stages stop on
+       a start that differs.
+     - ``make spin-start-broken``, the sums in ``runs/release-2.1.rst``

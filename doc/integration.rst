@@ -388,6 +388,15 @@ The port budgets stay in absolute time (samples 530 ps, a priori 470 ps,
 extrinsic 590 ps, AHB-Lite 1,375 ps). The grade's figures come from its views
 run (``build/2.0/siso_top/reports/views_summary_{slow,typical,fast}.rpt``).
 
+Release 2.1 is a metal-only change of 2.0, made with spare gates on the routed
+2.0 layouts, and ``make handoff-2.1`` builds its views into
+``build/2.1/handoff``. Its outline, pins, SRAM places, clock periods, port
+budgets and latency are those of 2.0. The chip sees a difference only in
+values. An extrinsic LLR at a negative tie of the scaling comes out one lower,
+because 2.1 rounds ties away from zero instead of half up, and the read-only
+ID register at AHB address 0x010 reads 0x0000_0201, where earlier releases
+answer ERROR. The interface specification gives both.
+
 Estimates and gaps
 ------------------
 

@@ -21,7 +21,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 1.176 ns
+     - core clock, 1.176 ns (1.000 ns in releases 2.0 and 2.1)
    * - ``rst_n``
      - in
      - 1
@@ -238,6 +238,11 @@ registers are ignored with OKAY. IDLE and BUSY transfers get OKAY.
      - 0
      - [3:0] largest stall latency in cycles since the core reset,
        saturating at 15
+   * - 0x010
+     - ID
+     - RO
+     - 0x0000_0201
+     - [7:0] minor release (1), [15:8] major release (2), release 2.1 only
    * - 0x040 + 4 w, w = 0 to 4
      - TABLE0_w
      - RW
@@ -254,6 +259,12 @@ Unused bits read 0. Slot state codes are those of the specification. STATUS,
 STALL_MAX and ERROR come over the status crossing, so they lag the core by a
 few ``hclk`` cycles and read 0 until the first status word after a fabric
 reset.
+
+ID is a constant of the fabric side and exists in release 2.1 only. Like
+every register it ignores a write with OKAY and answers a non-word or
+misaligned access (0x011 to 0x013) with ERROR. In releases 1.0, 1.1 and 2.0
+address 0x010 is unmapped and answers ERROR, so a read of ID tells software
+which release it runs on, and with it the extrinsic rounding.
 
 Commit
 ~~~~~~
@@ -282,3 +293,26 @@ Resets
      - clears the registers, ERROR and the fabric side of each crossing. The
        core keeps its tables and runs on. A commit in flight either arrives
        unchanged or not at all.
+
+Releases
+--------
+
+The ports and registers above hold for every release, with the differences
+below. Release 1.0 gives extrinsic LLRs from -32 to 31, and every later
+release clips them at -31. Releases 2.0 and 2.1 run ``clk`` at 1.000 ns and
+give every extrinsic beat one cycle later than 1.1, with the same values and
+order.
+
+Release 2.1
+~~~~~~~~~~~
+
+Release 2.1 has the ports, clocks, port timing, latency and throughput of
+2.0. A user of 2.1 sees two differences from 2.0, both in values:
+
+- An extrinsic LLR whose scaling X n / 8 falls on a tie with X < 0 comes out
+  one lower, except where 2.0 already gives -31. Release 2.1 rounds ties away
+  from zero, while 1.0 to 2.0 round half up as the requirements ask, so in 2.1
+  the output of -X is the negative of the output of X. For example
+  X = -1 with n = 4 gives 0 in 2.0 and -1 in 2.1. The specification gives the
+  rule and the ties of each scale (Extrinsic LLR).
+- The ID register at 0x010 reads 0x0000_0201, where 2.0 answers ERROR.

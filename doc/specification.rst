@@ -158,29 +158,60 @@ step).
    j >= 8, and APP = M0 - M1.
 4. Extrinsic: X = APP - La. The a priori term of the branch metrics cancels
    exactly, so X lies in -1651 to 1651.
-5. Scaling: Y = floor((X n + 4) / 8), which is X n / 8 rounded half up.
+5. Scaling: Y = floor((X n + 4 - s) / 8), with s = 1 for X < 0 and s = 0
+   otherwise. This is X n / 8 rounded to the nearest integer, with ties away
+   from zero. Releases before 2.1 take s = 0 (see below).
 6. Output: Y saturated to -31 to 31.
 
 With n = 0 every output is 0. With n = 7 the largest magnitude before
 saturation is 1445.
 
-The output range changed between releases:
+The rounding and the output range changed between releases:
 
 .. list-table::
    :header-rows: 1
 
    * - Release
+     - Rounding
      - Extrinsic output range
-   * - 1.0
+   * - 1.0 (850 MHz)
+     - half up, floor((X n + 4) / 8)
      - -32 to 31
-   * - 1.1
+   * - 1.1 (850 MHz, ECO of 1.0)
+     - half up
+     - -31 to 31
+   * - 2.0 (1 GHz grade)
+     - half up
+     - -31 to 31
+   * - 2.1 (1 GHz, metal-only change of 2.0)
+     - ties away from zero, floor((X n + 4 - s) / 8)
      - -31 to 31
 
 With -32 in the range, the output set is not closed under negation. A
 consumer that takes the LLR as a sign and a 5-bit magnitude overflows on -32,
 and a strong decision for one gets one step more magnitude than a strong
 decision for zero. Release 1.1 therefore clips at -31. The a priori input
-still accepts -32 to 31, and rounding is unchanged.
+still accepts -32 to 31, and 1.1 keeps the rounding of 1.0.
+
+The requirements ask for X n / 8 rounded half up, and releases 1.0, 1.1 and
+2.0 keep that rounding. Half up moves every tie towards plus, and a positive
+LLR favours a zero bit, so every tie is decided in favour of zero. At n = 4
+every odd X is a tie, and a negative LLR loses half a step of magnitude
+against a positive one of the same size. Release 2.1 departs from the
+requirements for negative ties and rounds them away from zero. The map then
+is odd, Y(-X) = -Y(X) for every X and n.
+
+A tie is a value with X n mod 8 = 4. In the low bits of X that is
+X[2:0] = 100 for odd n, X[1:0] = 10 for n = 2 or 6 and X[0] = 1 for n = 4.
+With n = 0 there is no tie. Only the ties of a negative X differ between the
+two roundings, and each comes out one lower in 2.1 before the clip (X = -1
+with n = 4 gives 0 in 1.0 to 2.0 and -1 in 2.1). Every other value gives the
+same Y in all releases from 1.1 on.
+
+The 2.1 rounding can also be read as a change of X alone. A negative X at a
+tie is taken one lower, X' = X - 1, and floor((X' n + 4) / 8) is then the
+2.1 result for every n. Only X[2:0] change, because a tie never borrows past
+bit 2.
 
 Sliding window
 --------------
@@ -883,3 +914,17 @@ and nothing outside samples ``scan_out`` there. Their functional-mode port
 delays are therefore a token 100 ps, so that they stay constrained inside the
 block to the rest of the period. The sign-off command needs a share above 0
 on every port. In shift mode they keep the 1.0 budgets.
+
+Release 2.1
+-----------
+
+Release 2.1 is a metal-only change of 2.0, made with the spare gates on the
+routed 2.0 layouts of both levels. Its clocks, pins, outline, SRAM places,
+timing budgets, latency and throughput are those of 2.0. Its function differs
+from 2.0 in values alone:
+
+- A negative X at a tie of the extrinsic scaling is rounded away from zero
+  instead of half up (Extrinsic LLR).
+- A read-only ID register at AHB address 0x010 reads 0x0000_0201. In earlier
+  releases that address is unmapped. The interface specification gives the
+  register.
