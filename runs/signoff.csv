@@ -126,6 +126,7 @@ siso_top_2.1,exceptions,14
 siso_top_2.1,hold_slack_ns,0.009182
 siso_top_2.1,max_delays_ns,11
 siso_top_2.1,period_ns,1
+siso_top_2.1,power_mw,130.438
 siso_top_2.1,setup_slack_ns,0.07335
 siso_top_2.1,synth_cells,13915
 siso_top_2.1,timed_endpoints,34230
