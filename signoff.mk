@@ -1,7 +1,13 @@
 # SIGN-OFF
 # Rebuilds both levels to GDS, runs the sign-off command on the tile and then
 # on the top, and the project's own checks. A level's run holds its memory,
-# so the two runs never overlap.
+# so the two runs never overlap. make -j does not serve here: the top's
+# stages only check for the tile's views (tile-views), so they can start
+# before the tile is built. To run the 850 MHz and the 1 GHz releases side
+# by side, give each its own clone: make -k signoff-1.1 (1.0 first) in one,
+# and make -k signoff-2.0 signoff-2.1 in the other. The grade's drop-in checks
+# read the committed frame of the 1.0 top, which the first holds to its 1.0
+# top (grade-frame).
 SIGNOFF_JOBS ?= 8
 SIGNOFF_DIR = $(BUILD)/signoff
 

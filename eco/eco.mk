@@ -135,7 +135,7 @@ abstract-check-broken: eco-top
 # release bars. Without -j the steps run in the order given, and under -k the
 # project's checks still run when a sign-off run fails.
 RELEASE_FLAGS = $(if $(RELEASE),--release)
-CHECKS_1.1 = project-checks-1.1 abstract-check-1.1
+CHECKS_1.1 = project-checks-1.1 abstract-check-1.1 grade-frame
 
 .PHONY: signoff-1.1 signoff-tile-1.1 signoff-top-1.1 signoff-checks-1.1 project-checks-1.1
 

@@ -144,16 +144,17 @@ unit-table: $(BUILD)/siso_tile/place.def
 	@paste -d' ' $(GRADE_BUILD)/reports/units_1.1.txt $(GRADE_BUILD)/reports/units_2.0.txt
 
 # DROP-IN AND SPARE CELLS
-# The grade's top must keep 1.0's outline, pins and macro places, and each
-# level must carry its spare cells on the routed layout.
+# The grade's top must keep 1.0's outline, pins and macro places, as the
+# committed frame of the 1.0 top gives them (make grade-frame holds the frame
+# to the 1.0 top), and each level must carry its spare cells on the routed
+# layout.
 SPARE_GROUP = $(foreach master,NAND2x1=2 NOR2x1=1 INVx1=1 AO21x1=1 OAI21x1=1 BUFx2=1 TIELOx1=1 TIEHIx1=1,\
     $(subst =,_ASAP7_75t_R=,$(master)))
 spare_check = python3 scripts/spare_cells.py $(1) --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
     --groups $(2) --per-group $(SPARE_GROUP) --reference $(3)
 
-grade-checks: grade-top $(BUILD)/siso_top/final.def
-	python3 scripts/compare_placement.py --start $(BUILD)/siso_top/final.def --new $(GRADE_BUILD)/siso_top/final.def \
-	    --macros 'fakeram*'
+grade-checks: grade-top
+	python3 scripts/compare_placement.py --start $(GRADE_FRAME) --new $(GRADE_BUILD)/siso_top/final.def --macros 'fakeram*'
 	$(call spare_check,$(GRADE_BUILD)/siso_tile/final.def,25,$(GRADE_BUILD)/siso_tile/floorplan.def)
 	$(call spare_check,$(GRADE_BUILD)/siso_top/final.def,20,$(GRADE_BUILD)/siso_top/pdn.def)
 
