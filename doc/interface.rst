@@ -260,9 +260,9 @@ STALL_MAX and ERROR come over the status crossing, so they lag the core by a
 few ``hclk`` cycles and read 0 until the first status word after a fabric
 reset.
 
-ID is a constant of the fabric side and exists in release 2.1 only. Like
-every register it ignores a write with OKAY and answers a non-word or
-misaligned access (0x011 to 0x013) with ERROR. In releases 1.0, 1.1 and 2.0
+ID is a constant of the fabric side and exists in release 2.1 only. As a
+read-only register it ignores a write with OKAY, and like every register it
+answers a non-word or misaligned access (0x011 to 0x013) with ERROR. In releases 1.0, 1.1 and 2.0
 address 0x010 is unmapped and answers ERROR, so a read of ID tells software
 which release it runs on, and with it the extrinsic rounding.
 
