@@ -1,8 +1,72 @@
 Releases
 ========
 
-The block has three releases. Release 1.1 is the current 850 MHz part, and
-release 2.0 is its 1 GHz speed grade.
+The block has four releases. Release 1.1 is the current 850 MHz part,
+release 2.0 is its 1 GHz speed grade, and release 2.1 is a metal-only change
+of the grade.
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 changed on its routed layouts with spare gates
+alone. No cell is added, removed, moved or resized, fill included, and the
+clocks, pins, outline, SRAM places, timing budgets and latency are 2.0's
+(``doc/specification.rst``, Release 2.1).
+
+.. image:: images/siso_tile_2.1_eco.png
+   :width: 500
+   :alt: the changed nets of the 2.1 tile, from the spare groups g03 and g08 to the extrinsic unit's registers and the multiplier
+
+What differs from 2.0:
+
+- Extrinsic ties of a negative X are rounded away from zero, one lower than
+  2.0 gives, so the map is odd, Y(-X) = -Y(X). This departs from the
+  requirement's "rounded half up" for negative ties. Releases 1.0, 1.1 and
+  2.0 keep the requirement's rounding.
+- A read-only ID register at 0x010 reads 0x0000_0201. On 1.0 to 2.0 the
+  address answers ERROR, which is how software tells the rounding apart.
+- The tile uses ten spare gates (groups g03 and g08) and the top seven
+  (g05 and g08). The tile's new carry into column 3 of the scaling product
+  has +40.8 ps at SS, and the tile's worst path stays at +26.7 ps
+  (``runs/release-2.1.rst``, Tile ECO).
+
+Status
+~~~~~~
+
+Release 2.1 is commit e0864ea, and it is signed off at both levels. In the
+release run, two clean clones of that commit with empty build folders and
+``THREADS=8`` ran side by side, one for 2.0 and 2.1 and one for 1.0 and 1.1
+(``runs/release-2.1.rst``, Release run). On 2.1:
+
+- ``siso_tile_2.1``: SIGNOFF PASS under ``--release``, 30 passed, with
+  ``frozen`` (base layers kept, no cell added, removed, moved or resized,
+  27 nets routed again), ``equiv``, ``rtl`` and the fault
+  ``half_up_restored`` caught by ``rtl``.
+- ``siso_top_2.1``: SIGNOFF PASS under ``--release``, 32 passed, with
+  ``frozen`` (24 nets routed again), ``levels`` on the 2.1 tile's run and
+  the fault ``wrong_id_bit`` caught by the bench.
+- Flat timing (setup +26.7 ps at SS, hold +9.8 ps at FF, skew 69.6 ps),
+  scan shift through all 48 chains, the four-state reset simulation on the
+  ECO'd netlists, every target check, the drop-in check against 1.0's
+  frame, the abstract check against 2.0's and the spare-cell count passed.
+- Power at TT on the workload: tile 9.28 mW and top 130.44 mW (2.0: 9.28
+  and 130.43 mW).
+
+The same run rebuilt the 2.0 start with the sums of ``spin/start.sha256``,
+made the 2.1 layouts with the sums of the working runs, and signed off 1.0,
+1.1 and 2.0 again.
+
+Known limits of 2.1
+~~~~~~~~~~~~~~~~~~~
+
+- The tile's abstract blocks 4.20 um2 more of M3 than 2.0's, where no wire
+  of the top lies within 0.1 um in any tile. A route held to M1 and M2,
+  which 2.0's abstract blocks over the whole tile, was not possible.
+- The 2.0 start is a clean rebuild of the 2.0 sources, since the 2.0 release
+  run's build was gone. Its sums are recorded in ``spin/start.sha256``.
+- The limits of 2.0 hold for 2.1 as well: chains of up to 1,045 flops, the
+  scan ports' token functional budget, typical-only SRAM views, sampled DRC
+  windows, no metal fill and no dynamic IR.
 
 Release 2.0
 -----------

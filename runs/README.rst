@@ -325,3 +325,36 @@ this table.
      - 0
      - 2.0 tile 3,687.9, top 4,537.5
      - ``release-2.0.rst``
+   * - 2.1 tile ECO on the routed 2.0 tile (10 spares, route on M2 and M3)
+     - tile
+     - ECO route, finish; sign-off PASS (29 passed) with ``--record``
+     - +34.2 (new carry +40.8)
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 3,687.9
+     - ``release-2.1.rst``
+   * - 2.1 top ECO on the routed 2.0 top (7 spares)
+     - top
+     - ECO route, finish; sign-off with ``--record``: all passed but power,
+       IR and levels, run before the tile's report existed
+     - +73.4
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 4,537.5
+     - ``release-2.1.rst``
+   * - release 2.1, two clean clones of commit e0864ea side by side
+     - 1.0, 1.1, 2.0 and 2.1, tile and top
+     - eight sign-offs (1.1, 2.0 and 2.1 under ``--release``); project checks
+       of each release; 1.0, 1.1 and 2.0 sums repeated; 2.1 sums equal the
+       working runs'
+     - 2.1 tile +34.2, top +73.4
+     - 0
+     - 2.1 tile +9.8, top +9.2
+     - 0
+     - 0
+     - 2.1 tile 3,687.9, top 4,537.5
+     - ``release-2.1.rst``
