@@ -51,6 +51,13 @@ define start_check
 	    || { echo "the 2.0 start in $(SPIN_FROM) differs from the 2.0 release run"; exit 1; }
 endef
 
+# The south pins are those of 2.0, whose pin stage wrote the table.
+handoff: $(PIN_TABLE)
+
+$(PIN_TABLE): $(SPIN_FROM)/siso_top/reports/south_pins.rst
+	@mkdir -p $(@D)
+	cp $< $@
+
 .PHONY: spin-start-check
 
 spin-start-check:
