@@ -417,10 +417,10 @@ Verdicts and project checks:
      - SIGNOFF PASS, 30 passed
    * - B
      - ``siso_top_1.1`` under ``--release``
-     - @TOP11@
+     - SIGNOFF PASS, 31 passed
    * - B
      - 1.1 project checks and abstract check
-     - @CHECKS11@
+     - flat timing, scan shift, reset simulation, target checks and ``abstract-check-1.1`` passed; the clone ended with exit code 0 at 03:54
    * - A
      - ``siso_tile_1ghz`` under ``--release``
      - SIGNOFF PASS, 28 passed
@@ -443,7 +443,10 @@ Verdicts and project checks:
        checks, drop-in, spare-cell and abstract checks passed
    * - A
      - ``make handoff-2.1`` (after the run)
-     - @HANDOFF@
+     - stopped at first: the 2.1 top had no south pin table, which the 2.0 pin
+       stage writes. Commit d91254c takes 2.0's, as 1.1 takes 1.0's, and
+       ``make handoff-2.1`` in clone A, fast-forwarded to it, wrote 21 views
+       and the manifest (the top's ``final.def`` sum unchanged)
 
 Clone A ended at 03:38 with exit code 2, its only failure being the early
 ``tile-views`` check, which left the 1.0 top's sign-off and release 1.1 to
