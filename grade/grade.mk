@@ -33,19 +33,22 @@ ifdef GRADE
 siso_tile_SDC = $(BUILD)/constraints/siso_tile_func.sdc
 siso_top_SDC = $(BUILD)/constraints/siso_top_func.sdc
 
-$(BUILD)/siso_tile/%: export GRADE_SETTINGS = grade/flow/siso_tile.tcl
-$(BUILD)/siso_top/%: export GRADE_SETTINGS = grade/flow/siso_top.tcl
+# A later release of the grade adds its own settings files, read after these.
+GRADE_TILE_SETTINGS = grade/flow/siso_tile.tcl $(RELEASE_TILE_SETTINGS)
+GRADE_TOP_SETTINGS = grade/flow/siso_top.tcl $(RELEASE_TOP_SETTINGS)
+$(BUILD)/siso_tile/%: export GRADE_SETTINGS = $(GRADE_TILE_SETTINGS)
+$(BUILD)/siso_top/%: export GRADE_SETTINGS = $(GRADE_TOP_SETTINGS)
 
-siso_tile_FLOORPLAN_TCL += grade/flow/siso_tile.tcl flow/spare_cells.tcl
-siso_tile_PLACE_TCL += grade/flow/siso_tile.tcl
-siso_tile_CTS_TCL += grade/flow/siso_tile.tcl
-siso_tile_ROUTE_TCL += grade/flow/siso_tile.tcl
-siso_tile_FINISH_TCL += grade/flow/siso_tile.tcl
-siso_tile_VIEWS_TCL += grade/flow/siso_tile.tcl
-siso_top_STAGE_TCL += grade/flow/siso_top.tcl
+siso_tile_FLOORPLAN_TCL += $(GRADE_TILE_SETTINGS) flow/spare_cells.tcl
+siso_tile_PLACE_TCL += $(GRADE_TILE_SETTINGS)
+siso_tile_CTS_TCL += $(GRADE_TILE_SETTINGS)
+siso_tile_ROUTE_TCL += $(GRADE_TILE_SETTINGS)
+siso_tile_FINISH_TCL += $(GRADE_TILE_SETTINGS)
+siso_tile_VIEWS_TCL += $(GRADE_TILE_SETTINGS)
+siso_top_STAGE_TCL += $(GRADE_TOP_SETTINGS)
 siso_top_PDN_TCL += flow/spare_cells.tcl
-TARGET_TILE_SETTINGS += grade/flow/siso_tile.tcl
-TARGET_TOP_SETTINGS += grade/flow/siso_top.tcl
+TARGET_TILE_SETTINGS += $(GRADE_TILE_SETTINGS)
+TARGET_TOP_SETTINGS += $(GRADE_TOP_SETTINGS)
 HANDOFF_SDC_DIR = $(BUILD)/constraints
 FLAT_SDC_DIR = $(BUILD)/constraints
 # The grade's tile has 5,223 flops on the five chains that its ports allow, so

@@ -10,16 +10,13 @@ set_dont_use *_ASAP7_75t_SL
 unset_case_analysis [get_ports scan_en]
 
 # CLOCK TREE
-# LVT buffers, a 16x root and 4x to 12x below it. The skew bound keeps the
-# tree builder from spending skew on data paths: the top balances its own
-# tree to the tile's insertion delay and needs every tile register near it.
-set tree_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set root_buffer BUFx16f_ASAP7_75t_L
-set max_skew 20
-set max_sink_slew 50
+set cluster_options {}
+if {$CTS_CLUSTER_SIZE ne ""} { lappend cluster_options -sink_clustering_size $CTS_CLUSTER_SIZE }
+if {$CTS_CLUSTER_DIAMETER ne ""} { lappend cluster_options -sink_clustering_max_diameter $CTS_CLUSTER_DIAMETER }
+if {$CTS_LEAF_SLEW ne ""} { set_max_transition -clock_path $CTS_LEAF_SLEW [all_clocks] }
 set cells_before [llength [$block getInsts]]
-clock_tree_synthesis -root_buf $root_buffer -buf_list $tree_buffers \
-    -max_skew $max_skew -max_sink_slew $max_sink_slew
+clock_tree_synthesis -root_buf $CTS_ROOT_BUFFER -buf_list $CTS_BUFFERS \
+    -max_skew $CTS_MAX_SKEW -max_sink_slew $CTS_MAX_SINK_SLEW {*}$cluster_options
 set clock_buffers [expr {[llength [$block getInsts]] - $cells_before}]
 
 # PORT BUDGETS ON THE TREE
@@ -34,7 +31,7 @@ unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 report_clock_skew -digits 1 > $reports/cts_skew_built.rpt
 repair_design
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin $CTS_SETUP_MARGIN
 repair_timing -hold -hold_margin $HOLD_MARGIN
 detailed_placement
 check_placement -verbose

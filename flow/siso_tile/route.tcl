@@ -28,7 +28,7 @@ estimate_parasitics -global_routing
 
 # REPAIR ON GLOBAL ROUTES
 global_route -start_incremental
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin $ROUTE_SETUP_MARGIN
 repair_timing -hold -hold_margin $HOLD_MARGIN
 detailed_placement
 check_placement -verbose

@@ -30,6 +30,24 @@ set PLACE_DENSITY 0.60
 # hold within 0.1 ps of the routed estimate, and flat timing within 0.1 ps of
 # the tile alone; a margin of 10 ps buffered one scan hop in five.
 set HOLD_MARGIN 5
+# Tree buffers in LVT, a 16x root and 4x to 12x below it. The skew bound keeps
+# the tree builder from spending skew on data paths, since the top balances
+# its own tree to the tile's insertion delay. An empty cluster size or
+# diameter leaves the tree builder's own.
+set CTS_BUFFERS {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set CTS_ROOT_BUFFER BUFx16f_ASAP7_75t_L
+set CTS_MAX_SKEW 20
+set CTS_MAX_SINK_SLEW 50
+set CTS_CLUSTER_SIZE {}
+set CTS_CLUSTER_DIAMETER {}
+# Clock slew that the leaves aim at, in ps; empty leaves the libraries' own.
+set CTS_LEAF_SLEW {}
+set CTS_SETUP_MARGIN 10
+
+# POST-ROUTE SIZING
+# Repair on the global routes sizes every cell for slack and area together,
+# so the setup margin is also what it keeps from power.
+set ROUTE_SETUP_MARGIN 5
 
 # ROUTING
 set MIN_ROUTING_LAYER M2
@@ -37,7 +55,8 @@ set MAX_ROUTING_LAYER M6
 set MIN_CLK_ROUTING_LAYER M4
 
 # SPEED GRADE
-# A speed grade's own settings file, read last, replaces values above.
+# A speed grade's own settings files, read last and in order, replace values
+# above.
 if {[info exists ::env(GRADE_SETTINGS)]} {
-    source $::env(GRADE_SETTINGS)
+    foreach file $::env(GRADE_SETTINGS) { source $file }
 }

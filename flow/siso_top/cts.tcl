@@ -73,12 +73,12 @@ global_connect
 # delay of their Liberty views, and the tree is balanced with it, so the
 # tile pins are clocked about 140 ps (SS) ahead of the top's registers.
 # hclk gets its own small tree from its port.
-set tree_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set max_skew 30
-set max_sink_slew 50
+set cluster_options {}
+if {$CTS_CLUSTER_SIZE ne ""} { lappend cluster_options -sink_clustering_size $CTS_CLUSTER_SIZE }
+if {$CTS_CLUSTER_DIAMETER ne ""} { lappend cluster_options -sink_clustering_max_diameter $CTS_CLUSTER_DIAMETER }
 set cells_before [llength [$block getInsts]]
-clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $tree_buffers \
-  -max_skew $max_skew -max_sink_slew $max_sink_slew
+clock_tree_synthesis -root_buf $CTS_ROOT_BUFFER -buf_list $CTS_BUFFERS \
+  -max_skew $CTS_MAX_SKEW -max_sink_slew $CTS_MAX_SINK_SLEW {*}$cluster_options
 set clock_buffers [expr {[llength [$block getInsts]] - $cells_before}]
 estimate_parasitics -placement
 
@@ -243,8 +243,8 @@ unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 report_clock_skew -digits 1 > $reports/cts_skew_built.rpt
 repair_design
-repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 10
+repair_timing -setup -setup_margin $CTS_SETUP_MARGIN
+repair_timing -hold -hold_margin $CTS_HOLD_MARGIN
 detailed_placement
 check_placement -verbose
 

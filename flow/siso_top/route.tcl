@@ -69,8 +69,8 @@ estimate_parasitics -global_routing
 
 # REPAIR ON GLOBAL ROUTES
 global_route -start_incremental
-repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 8
+repair_timing -setup -setup_margin $ROUTE_SETUP_MARGIN
+repair_timing -hold -hold_margin $ROUTE_HOLD_MARGIN
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

@@ -22,6 +22,24 @@ set MIN_ROUTING_LAYER M2
 set MAX_ROUTING_LAYER M7
 set MIN_CLK_ROUTING_LAYER M4
 
+# CLOCK TREE AND REPAIR
+# Tree buffers in LVT under a 16x root. An empty cluster size or diameter
+# leaves the tree builder's own.
+set CTS_BUFFERS {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set CTS_ROOT_BUFFER BUFx16f_ASAP7_75t_L
+set CTS_MAX_SKEW 30
+set CTS_MAX_SINK_SLEW 50
+set CTS_CLUSTER_SIZE {}
+set CTS_CLUSTER_DIAMETER {}
+set CTS_SETUP_MARGIN 10
+set CTS_HOLD_MARGIN 10
+
+# POST-ROUTE SIZING
+# Repair on the global routes sizes every cell for slack and area together,
+# so the setup margin is also what it keeps from power.
+set ROUTE_SETUP_MARGIN 5
+set ROUTE_HOLD_MARGIN 8
+
 # POWER
 # Static drop budget of the top grid, and the power that the IR analysis
 # gives each macro. The tile figure is twice what its placed netlist draws at
@@ -34,7 +52,8 @@ set BUMP_PITCH 50.0            ;# um, each rail
 set BUMP_SIZE 16.0             ;# um
 
 # SPEED GRADE
-# A speed grade's own settings file, read last, replaces values above.
+# A speed grade's own settings files, read last and in order, replace values
+# above.
 if {[info exists ::env(GRADE_SETTINGS)]} {
-    source $::env(GRADE_SETTINGS)
+    foreach file $::env(GRADE_SETTINGS) { source $file }
 }
