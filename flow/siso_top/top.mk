@@ -46,7 +46,9 @@ route-top: $(TOP_DIR)/route.odb
 finish-top: $(TOP_DIR)/final.gds $(TOP_DIR)/final.v $(TOP_DIR)/final.png $(siso_top_VIEWS)
 
 # TILE VIEWS
-tile-views:
+# The views are prerequisites, so that make builds the tile before any stage
+# of the top, also under -j.
+tile-views: $(TILE_VIEWS)
 	@for view in $(TILE_VIEWS); do \
 	    [ -s $$view ] || { echo "$$view is missing: make finish-tile writes it"; exit 1; }; \
 	done
