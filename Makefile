@@ -219,3 +219,4 @@ clean:
 -include grade/grade.mk
 -include spin/spin.mk
 -include spin/bench.mk
+-include recovery/recovery.mk

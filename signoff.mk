@@ -1,13 +1,8 @@
 # SIGN-OFF
 # Rebuilds both levels to GDS, runs the sign-off command on the tile and then
-# on the top, and the project's own checks. A level's run holds its memory,
-# so the two runs never overlap. make -j does not serve here: the top's
-# stages only check for the tile's views (tile-views), so they can start
-# before the tile is built. To run the 850 MHz and the 1 GHz releases side
-# by side, give each its own clone: make -k signoff-1.1 (1.0 first) in one,
-# and make -k signoff-2.0 signoff-2.1 in the other. The grade's drop-in checks
-# read the committed frame of the 1.0 top, which the first holds to its 1.0
-# top (grade-frame).
+# on the top, and the project's own checks. Every top stage waits for its
+# tile's views, so make -j 2 runs two releases side by side; more would hold
+# more sign-off runs in memory than the machine has.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_DIR = $(BUILD)/signoff
 
@@ -38,6 +33,16 @@ project-checks:
 	    else echo "FAIL  $$check"; failed=$$((failed + 1)); fi; \
 	done; \
 	[ $$failed -eq 0 ]
+
+# EARLIER RELEASES
+# The layouts of 1.0, 1.1, 2.0 and 2.1 must repeat the sums of their release
+# runs, which runs/release.sha256 holds with paths below the build folder.
+RELEASE_SUMS = runs/release.sha256
+
+.PHONY: release-sums
+
+release-sums:
+	cd $(BUILD) && sha256sum --check $(abspath $(RELEASE_SUMS))
 
 # PROJECT TARGETS ON THE FINAL LAYOUTS
 .PHONY: target-checks
