@@ -99,7 +99,9 @@ SPIN_MAKE = $(MAKE) --no-print-directory BUILD=$(SPIN_BUILD) GRADE=1 SPIN_FROM=$
 
 .PHONY: spin-tile spin-top
 
-spin-tile: spin-sources grade-tile
+# The start check reads the sums of both 2.0 levels, so the 2.0 top comes
+# first, also for the tile.
+spin-tile: spin-sources grade-top
 	$(SPIN_MAKE) synth-tile finish-tile
 
 spin-top: spin-tile grade-top
