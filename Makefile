@@ -71,10 +71,14 @@ level_environment = DESIGN=$(1) RESULTS_DIR=$(BUILD)/$(1) REPORTS_DIR=$(BUILD)/$
 # CONTENT STAMPS
 # A stamp is rewritten only when the hash of its prerequisites and settings
 # changes, so a stage runs again for new content and never for a new date.
+# The listing that gave a stamp is kept beside it, and the one before as
+# .inputs.old, so that a stage that runs again shows which input changed.
 define content_stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.inputs.new
+	@sha256sum < $@.inputs.new > $@.new
+	@if cmp -s $@.new $@; then rm $@.new $@.inputs.new; \
+	else mv $@.new $@; [ ! -f $@.inputs ] || mv $@.inputs $@.inputs.old; mv $@.inputs.new $@.inputs; fi
 endef
 
 $(BUILD)/%/synth.stamp: $$($$*_RTL) $$($$*_SDC) $(SYNTH_INPUTS) FORCE
