@@ -3,13 +3,13 @@ THREADS ?= 4
 BUILD ?= build
 CI_DIR = $(BUILD)/ci
 CI_SOURCE_STEPS = signoff-tile signoff-top signoff-tile-1.1 signoff-top-1.1 cases-1.1 signoff-tile-2.0 signoff-top-2.0 \
-    signoff-tile-2.1 signoff-top-2.1 cases-2.1 tile-unit sequencer-unit
+    signoff-tile-2.1 signoff-top-2.1 cases-2.1 signoff-tile-2.2 signoff-top-2.2 tile-unit sequencer-unit
 CI_FLOW_STEPS = place-tile equivalence-tile early-tile synth-top early-top floorplan-tile abstract-tile \
     floorplan-top slvt-share target-checks
 CI_STEPS = $(CI_SOURCE_STEPS) $(CI_FLOW_STEPS)
-# Mutants and coverage run on the grade's RTL alone, the release under work.
+# Mutants and coverage run on the 2.2 RTL alone, the release under work.
 SIGNOFF_SOURCE_CHECKS = lock,design,bench
-GRADE_SOURCE_CHECKS = lock,design,bench,mutants,coverage
+RECOVERY_SOURCE_CHECKS = lock,design,bench,mutants,coverage
 TILE_PLACED = $(GRADE_BUILD)/siso_tile/place.def
 TOP_SYNTH = $(GRADE_BUILD)/siso_top/synth/netlist.v
 TOP_FLOORPLAN = $(GRADE_BUILD)/siso_top/pdn.def
@@ -62,11 +62,11 @@ ci-eco-sources:
 
 # 1 GHZ GRADE SOURCES
 ci-signoff-tile-2.0: ci-grade-sources
-	signoff run signoff/siso_tile_1ghz.toml --only $(GRADE_SOURCE_CHECKS) -j $(THREADS) --out $(CI_DIR)/signoff/siso_tile_1ghz
+	signoff run signoff/siso_tile_1ghz.toml --only $(SIGNOFF_SOURCE_CHECKS) -j $(THREADS) --out $(CI_DIR)/signoff/siso_tile_1ghz
 	$(ci_passed)
 
 ci-signoff-top-2.0: ci-grade-sources
-	signoff run signoff/siso_top_1ghz.toml --only $(GRADE_SOURCE_CHECKS) -j $(THREADS) --out $(CI_DIR)/signoff/siso_top_1ghz
+	signoff run signoff/siso_top_1ghz.toml --only $(SIGNOFF_SOURCE_CHECKS) -j $(THREADS) --out $(CI_DIR)/signoff/siso_top_1ghz
 	$(ci_passed)
 
 .PHONY: ci-grade-sources
@@ -91,8 +91,22 @@ ci-cases-2.1: ci-spin-sources
 ci-spin-sources:
 	$(MAKE) --no-print-directory spin-sources
 
+# RELEASE 2.2 SOURCES
+# The locked bench on the 2.2 RTL, with mutants and coverage.
+ci-signoff-tile-2.2: ci-recovery-sources
+	signoff run signoff/siso_tile_2.2.toml --only $(RECOVERY_SOURCE_CHECKS) -j $(THREADS) --out $(CI_DIR)/signoff/siso_tile_2.2
+	$(ci_passed)
+
+ci-signoff-top-2.2: ci-recovery-sources
+	signoff run signoff/siso_top_2.2.toml --only $(RECOVERY_SOURCE_CHECKS) -j $(THREADS) --out $(CI_DIR)/signoff/siso_top_2.2
+	$(ci_passed)
+
+.PHONY: ci-recovery-sources
+ci-recovery-sources:
+	$(MAKE) --no-print-directory recovery-sources
+
 # TILE UNIT BENCH, W = 24, on every release, and a broken run
-ci-tile-unit: ci-eco-sources ci-grade-sources ci-spin-sources
+ci-tile-unit: ci-eco-sources ci-grade-sources ci-spin-sources ci-recovery-sources
 	$(MAKE) --no-print-directory tile-unit tile-unit-broken UNIT_WINDOWS=24
 	$(ci_passed)
 
