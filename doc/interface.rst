@@ -21,7 +21,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 1.176 ns (1.000 ns in releases 2.0 and 2.1)
+     - core clock, 1.176 ns (1.000 ns in releases 2.0 to 2.2)
    * - ``rst_n``
      - in
      - 1
@@ -242,7 +242,8 @@ registers are ignored with OKAY. IDLE and BUSY transfers get OKAY.
      - ID
      - RO
      - 0x0000_0201
-     - [7:0] minor release (1), [15:8] major release (2), release 2.1 only
+     - [7:0] minor (1) and [15:8] major (2) number of the function
+       version, releases 2.1 and 2.2 only
    * - 0x040 + 4 w, w = 0 to 4
      - TABLE0_w
      - RW
@@ -260,11 +261,14 @@ STALL_MAX and ERROR come over the status crossing, so they lag the core by a
 few ``hclk`` cycles and read 0 until the first status word after a fabric
 reset.
 
-ID is a constant of the fabric side and exists in release 2.1 only. As a
-read-only register it ignores a write with OKAY, and like every register it
-answers a non-word or misaligned access (0x011 to 0x013) with ERROR. In releases 1.0, 1.1 and 2.0
-address 0x010 is unmapped and answers ERROR, so a read of ID tells software
-which release it runs on, and with it the extrinsic rounding.
+ID is a constant of the fabric side and exists from release 2.1 on. It names
+the function version, that is the register map and the arithmetic, and not the
+release: releases 2.1 and 2.2 compute the same values and both read
+0x0000_0201. As a read-only register it ignores a write with OKAY, and like
+every register it answers a non-word or misaligned access (0x011 to 0x013)
+with ERROR. In releases 1.0, 1.1 and 2.0 address 0x010 is unmapped and answers
+ERROR, so a read of ID tells software which function it runs on, and with it
+the extrinsic rounding. The latency of a release is given below.
 
 Commit
 ~~~~~~
@@ -299,9 +303,53 @@ Releases
 
 The ports and registers above hold for every release, with the differences
 below. Release 1.0 gives extrinsic LLRs from -32 to 31, and every later
-release clips them at -31. Releases 2.0 and 2.1 run ``clk`` at 1.000 ns and
-give every extrinsic beat one cycle later than 1.1, with the same values and
-order.
+release clips them at -31. Releases 2.0 to 2.2 run ``clk`` at 1.000 ns. The
+latency is that of a step at a tile's inputs to its extrinsic beat at the
+tile's outputs, with W = 24; the top adds the same cycles in every release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - ``clk``
+     - Extrinsic LLR
+     - Negative ties
+     - ID (0x010)
+     - Latency
+   * - 1.0
+     - 1.176 ns
+     - -32 to 31
+     - half up
+     - ERROR
+     - 2W + 8 = 56 cycles
+   * - 1.1
+     - 1.176 ns
+     - -31 to 31
+     - half up
+     - ERROR
+     - 2W + 8 = 56 cycles
+   * - 2.0
+     - 1.000 ns
+     - -31 to 31
+     - half up
+     - ERROR
+     - 2W + 9 = 57 cycles
+   * - 2.1
+     - 1.000 ns
+     - -31 to 31
+     - away from zero
+     - 0x0000_0201
+     - 2W + 9 = 57 cycles
+   * - 2.2
+     - 1.000 ns
+     - -31 to 31
+     - away from zero
+     - 0x0000_0201
+     - 2W + 8 = 56 cycles
+
+Within a release the latency is fixed, and a user that follows the valid and
+ready handshakes sees no difference between releases of one function version
+other than the time of each beat.
 
 Release 2.1
 ~~~~~~~~~~~
@@ -316,3 +364,14 @@ Release 2.1 has the ports, clocks, port timing, latency and throughput of
   X = -1 with n = 4 gives 0 in 2.0 and -1 in 2.1. The specification gives the
   rule and the ties of each scale (Extrinsic LLR).
 - The ID register at 0x010 reads 0x0000_0201, where 2.0 answers ERROR.
+
+Release 2.2
+~~~~~~~~~~~
+
+Release 2.2 computes exactly what 2.1 computes and reads the same ID. It is a
+new implementation at 1.000 ns that takes less power, with the pins, pin order,
+outline and SRAM places of 1.0 and the clocks, port timing and stall latency
+of 2.0. Its BMU has four register stages again, so every extrinsic beat and
+every boundary metric between the tiles comes one cycle earlier than in 2.1,
+with the same values and order.
+
