@@ -85,7 +85,7 @@ $(BUILD)/%/synth.stamp: $$($$*_RTL) $$($$*_SDC) $(SYNTH_INPUTS) FORCE
 	$(call content_stamp,$($*_PARAMS) $($*_BLACKBOXES) $($*_MACRO_LIBS) $(SYNTH_SETTINGS))
 
 $(BUILD)/%/floorplan.stamp: $(BUILD)/%/synth/netlist.v $$($$*_FLOORPLAN_TCL) $$($$*_SDC) $(LAYOUT_INPUTS) FORCE
-	$(call content_stamp,$(LAYOUT_SETTINGS))
+	$(call content_stamp,$(LAYOUT_SETTINGS)$(if $($*_FLOORPLAN_SETTINGS), $($*_FLOORPLAN_SETTINGS)))
 
 $(BUILD)/%/place.stamp: $(BUILD)/%/floorplan.odb $$($$*_PLACE_TCL) $$($$*_SDC) $(LAYOUT_INPUTS) FORCE
 	$(call content_stamp,$(LAYOUT_SETTINGS))

@@ -94,8 +94,7 @@ $(BUILD)/siso_top/route.odb: $(BUILD)/siso_top/eco.stamp
 else
 
 SPIN_MAKE = $(MAKE) --no-print-directory BUILD=$(SPIN_BUILD) GRADE=1 SPIN_FROM=$(GRADE_BUILD) THREADS=$(THREADS) \
-    RTL_FILES='$(SPIN_BUILD)/rtl/siso_pkg.sv $(filter-out %/siso_pkg.sv,$(sort $(subst rtl/,$(SPIN_BUILD)/rtl/,$(wildcard rtl/*.sv))))' \
-    -o $(SPIN_BUILD)/siso_top/route.stamp
+    RTL_FILES='$(SPIN_BUILD)/rtl/siso_pkg.sv $(filter-out %/siso_pkg.sv,$(sort $(subst rtl/,$(SPIN_BUILD)/rtl/,$(wildcard rtl/*.sv))))'
 
 .PHONY: spin-tile spin-top
 

@@ -54,7 +54,10 @@ tile-views: $(TILE_VIEWS)
 	done
 
 # FLOORPLAN TO PLACEMENT
-$(TOP_DIR)/floorplan.stamp: LAYOUT_SETTINGS += $(call tile_hash,$(TILE_LEF) $(TILE_LIB))
+# The tile's hash goes into the floorplan's stamp by a level variable, since a
+# target-specific one would pass to the tile's own stages, which make reaches
+# through the views, and change their stamps too.
+siso_top_FLOORPLAN_SETTINGS = $(call tile_hash,$(TILE_LEF) $(TILE_LIB))
 $(TOP_DIR)/floorplan.stamp: | tile-views
 
 $(TOP_DIR)/pins.stamp: $(TOP_DIR)/floorplan.odb $(siso_top_PINS_TCL) $(LAYOUT_INPUTS) FORCE
@@ -98,8 +101,13 @@ $(TOP_DIR)/route.stamp: $(TOP_DIR)/cts.odb $(TOP_DIR)/tile_shapes.txt $(siso_top
     $(LAYOUT_INPUTS) FORCE
 	$(call content_stamp,$(LAYOUT_SETTINGS) $(FAST_LIB_FILES) $(call tile_hash,$(TILE_LIBS)))
 
+# A metal-only release makes its routed top with its own ECO rule. A second
+# rule here would add route.stamp to its prerequisites, and make ran the ECO
+# again on every call for it.
+ifndef SPIN_FROM
 $(TOP_DIR)/route.odb: $(TOP_DIR)/route.stamp
 	$(call layout_stage,siso_top,route)
+endif
 
 # FINISH AND VIEWS
 $(TOP_DIR)/finish.stamp: $(TOP_DIR)/route.odb $(siso_top_FINISH_TCL) $(LAYOUT_INPUTS) FORCE
