@@ -17,9 +17,16 @@ source [file dirname [info script]]/scan.tcl
 # Every port that switches gets a buffer of its own, so that no port meets
 # logic directly. scan_en is freed from its case value for this and for the
 # repair, so that it gets its buffer and its thousands of loads a buffer
-# tree. The functional value returns for the reports.
+# tree. The functional value returns for the reports. A release may hold the
+# nets between the ports and their buffers, since repair can otherwise split
+# such a net and join the port to logic again.
 unset_case_analysis [get_ports scan_en]
 buffer_ports -inputs -outputs
+if {$KEEP_PORT_NETS} {
+  foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    set_dont_touch [get_nets -of_objects $port]
+  }
+}
 estimate_parasitics -placement
 repair_design
 set_case_analysis 0 [get_ports scan_en]

@@ -16,6 +16,8 @@ set TOP_MARGIN 5.0
 
 # PLACEMENT
 set PLACE_DENSITY 0.6
+# Hold the nets between the ports and their buffers through every repair.
+set KEEP_PORT_NETS 0
 
 # ROUTING
 set MIN_ROUTING_LAYER M2

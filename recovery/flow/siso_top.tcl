@@ -5,6 +5,10 @@
 set SPINE_MARGIN_SOUTH 8.10
 set TOP_MARGIN 5.87
 
+# PLACEMENT
+# Placement repair joined ahb_hwdata[0] to logic past its port buffer.
+set KEEP_PORT_NETS 1
+
 # CLOCK TREE
 # Sink clusters of at most 50 um, so that a gated branch spread over the
 # spine gets leaves of its own rather than a single buffer.
