@@ -83,7 +83,9 @@ handoff-2.2: recovery-top
 
 # SIGN-OFF
 # After 2.1, the command runs on both 2.2 configurations, one at a time, and
-# the project's checks run on the 2.2 layouts.
+# the project's checks run on the 2.2 layouts. The sums of the earlier
+# releases are compared once 1.1 is signed off too, since make -j 2 runs the
+# 850 MHz releases beside the 1 GHz ones.
 CHECKS_2.2 = project-checks-2.2 recovery-checks release-sums
 
 .PHONY: signoff-2.2 signoff-tile-2.2 signoff-top-2.2 signoff-checks-2.2 project-checks-2.2 recovery-checks
@@ -98,7 +100,7 @@ signoff-tile-2.2: signoff-top-2.1 recovery-tile
 signoff-top-2.2: signoff-tile-2.2 recovery-top
 	signoff run signoff/siso_top_2.2.toml -j $(SIGNOFF_JOBS) $(RELEASE_FLAGS) --out $(SIGNOFF_DIR)/siso_top_2.2
 
-signoff-checks-2.2: signoff-top-2.2
+signoff-checks-2.2: signoff-top-2.2 signoff-top-1.1
 	@failed=0; \
 	for check in $(CHECKS_2.2); do \
 	    if $(MAKE) --no-print-directory $$check; then echo "PASS  $$check"; \
