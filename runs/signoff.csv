@@ -63,6 +63,22 @@ siso_tile_2.1,setup_slack_ns,0.034176
 siso_tile_2.1,synth_cells,19068
 siso_tile_2.1,timed_endpoints,21440
 siso_tile_2.1,wire_length_um,115753
+siso_tile_2.2,bench_cycles,3327
+siso_tile_2.2,bench_end_to_end_steps_per_cycle,6.402
+siso_tile_2.2,bench_stall_latency_cycles,4
+siso_tile_2.2,bench_steps_per_cycle,7.387
+siso_tile_2.2,cell_area_um2,3560.07
+siso_tile_2.2,core_area_um2,6104.72
+siso_tile_2.2,die_area_um2,6104.72
+siso_tile_2.2,excepted_endpoints,0
+siso_tile_2.2,exceptions,2
+siso_tile_2.2,hold_slack_ns,0.007345
+siso_tile_2.2,period_ns,1
+siso_tile_2.2,power_mw,8.31834
+siso_tile_2.2,setup_slack_ns,0.020332
+siso_tile_2.2,synth_cells,18815
+siso_tile_2.2,timed_endpoints,19260
+siso_tile_2.2,wire_length_um,109315
 siso_top,bench_cycles,3319
 siso_top,bench_end_to_end_steps_per_cycle,6.415
 siso_top,bench_stall_latency_cycles,4
