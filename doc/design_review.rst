@@ -505,3 +505,80 @@ the last column come from the 2.1 layouts (``runs/release-2.1.rst``).
        both levels are in ``spin/start.sha256``, and both ECO stages stop on
        a start that differs.
      - ``make spin-start-broken``, the sums in ``runs/release-2.1.rst``
+
+Release 2.2: power recovery of the grade
+----------------------------------------
+
+Release 2.2 is a new implementation of the 2.1 function at 1.000 ns, made
+from synthesis to take less power on the same workload. One review round,
+made apart from the writing of its plan, found P1 to P5. The figures in the
+last column come from the 2.2 layouts and trials (``runs/release-2.2.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The 2.1 configurations leave the power corner, workload, mode and
+       window free. At SS the tile's 9.28 mW reads about 7.5 mW with no
+       design change, and a window over the first frame or the stall test
+       does the same.
+     - high
+     - The 2.2 limits lock ``mode = "func"``, ``corner = "TT"``,
+       ``workload = "test=workload"``, ``from_ns = 0``, the SRAM terms and
+       at least 3,800 ns counted. The 2.2 configurations set none of these
+       themselves, and the tile is measured on ``dut.u_tile0`` as in 2.1.
+     - Both 2.2 sign-offs: ``workload_ns`` of 7,955.51 ns, the whole run,
+       and the power split beside 2.1's in ``runs/release-2.2.rst``
+   * - P2
+     - ``u_gate_alpha`` of one boundary slot opens three times in the
+       workload, so mending its branch lowers skew and saves almost no
+       power. The top's own logic and clock grew less than the clock ratio,
+       so the top has no premium to recover.
+     - medium
+     - The block goal is 8 x 8.60 + 56.2 = 125.0 mW. The branch is mended
+       as a skew fix: the top's tree clusters sinks within 50 um, so a gated
+       branch spread over the spine gets leaves of its own.
+     - The power study's top table, and the flat skew of 2.2 (35.5 ps)
+       beside 2.1's (69.6 ps)
+   * - P3
+     - The flat netlist keeps a unit's name only on registers and clock
+       gates, so a sum by name puts all logic under the tile. The command
+       counts no glitches, and the four-stage BMU merges the nibble add,
+       fold, energy add and maximum into deeper cones. The plan said that
+       the grade added an extrinsic stage, where it added the 24 flops of
+       the group maxima.
+     - medium
+     - ``scripts/power_study.py`` counts each logic cell in the units of the
+       registers that its output cone reaches. No delay simulation of a BMU
+       was run, so the four-stage form is kept only if its saving exceeds
+       10% of the BMUs' logic power. The plan's attribution is corrected in
+       the specification.
+     - ``make power-study`` on 2.1 and 2.2, and the trial table, with the
+       saving of the four-stage form against the 10% bar
+   * - P4
+     - The interface specification defined ID as the release. With four
+       BMU stages 2.2 gives each beat a cycle earlier than 2.1 and still
+       reads 0x0000_0201, as the locked 2.1 bench expects.
+     - medium
+     - ID names the function version (register map and arithmetic), which
+       2.1 and 2.2 share. The Releases table of the interface gives each
+       release's latency.
+     - The locked bench on 2.2 (12 runs, 3,327 cycles, stall latency 4),
+       and the tile unit bench at 2W + 8 = 56 cycles against 57 in 2.1
+   * - P5
+     - The tree's buffers and bounds sat in the clock-tree script, which 2.0
+       shares, so a change for 2.2 would move 2.0's ``final.def`` and stop
+       the 2.1 ECO stages at their start check.
+     - medium
+     - The tree's buffers, root, skew, slew, leaf slew and clustering and
+       the repair margins of the tree and route stages are settings whose
+       defaults are the values the scripts held. 2.2 sets its own in
+       ``recovery/flow``.
+     - A rebuild of 1.0 to 2.1 from empty with these scripts repeated all
+       17 sums of ``runs/release.sha256`` (``make release-sums``)

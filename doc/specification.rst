@@ -186,6 +186,9 @@ The rounding and the output range changed between releases:
    * - 2.1 (1 GHz, metal-only change of 2.0)
      - ties away from zero, floor((X n + 4 - s) / 8)
      - -31 to 31
+   * - 2.2 (1 GHz, new implementation of 2.1)
+     - ties away from zero
+     - -31 to 31
 
 With -32 in the range, the output set is not closed under negation. A
 consumer that takes the LLR as a sign and a 5-bit magnitude overflows on -32,
@@ -770,20 +773,26 @@ Assertions check that each unit's output trails its input by its named depth.
 
    * - Unit
      - 1.1
-     - 2.0
+     - 2.0 and 2.1
+     - 2.2
    * - BMU register stages (input, product, fold, maximum, gamma)
      - 4 (no fold stage)
      - 5
+     - 4 (no fold stage)
    * - extrinsic unit stages
+     - 3
      - 3
      - 3
    * - reversal delay (BMU plus extrinsic depth)
      - 7
      - 8
+     - 7
    * - step to its extrinsic beat in the tile
      - 2W + 8 = 56 cycles
      - 2W + 9 = 57 cycles
+     - 2W + 8 = 56 cycles
    * - ACS loop
+     - one cycle
      - one cycle
      - one cycle
 
@@ -928,3 +937,36 @@ from 2.0 in values alone:
 - A read-only ID register at AHB address 0x010 reads 0x0000_0201. In earlier
   releases that address is unmapped. The interface specification gives the
   register.
+
+Release 2.2
+-----------
+
+Release 2.2 is a new implementation of the 2.1 function, made from synthesis
+at 1.000 ns to take less power on the same workload. Its function, rounding
+table, register map and ID register (0x0000_0201, the function version) are
+those of 2.1, and it is a drop-in for 2.1 at chip level: the block outline,
+the top's pins and pin order, the SRAMs and their places, the scan ports, the
+clocks, port budgets and both modes are unchanged.
+
+What differs from 2.1:
+
+- The BMU has four register stages again, as in 1.1 (Pipeline). The reversal
+  delay is 4 + 3 = 7, and every extrinsic beat and boundary metric comes one
+  cycle earlier than in 2.1, 2W + 8 = 56 cycles after its step at W = 24.
+  The workload takes 3,327 cycles at 1.000 ns (7.387 steps per cycle), and
+  the stall latency stays at 4 cycles.
+- The tile has 4,679 registers, 544 fewer than 2.0's 5,223. Those 544 are the
+  fold stage of both BMUs. The grade's other addition, 24 flops in the
+  extrinsic unit, holds the group maxima, and the extrinsic unit keeps its
+  three stages.
+- The tile is 92.286 x 66.150 um (6,104.7 um2), sized so that the routed tile
+  fills 58% of its core. It keeps the grade's width and tile pitch, and the
+  top gives the 2.970 um of height back to the spine's south margin (8.10 um)
+  and the margin above the upper row (5.87 um), so that every SRAM stays
+  where 1.0 has it.
+- The tile's clock tree aims at a 60 ps slew at its registers at SS, with
+  leaves of up to 64 pins over up to 100 um and no buffer above 8x below the
+  root. The top's tree clusters sinks within 50 um, so that every gated
+  branch has leaves of its own.
+- Power at TT on the workload is given in the README, with the split by
+  unit in the release record.
