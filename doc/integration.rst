@@ -397,6 +397,35 @@ because 2.1 rounds ties away from zero instead of half up, and the read-only
 ID register at AHB address 0x010 reads 0x0000_0201, where earlier releases
 answer ERROR. The interface specification gives both.
 
+Release 2.2 is a new implementation of the 2.1 function, and ``make
+handoff-2.2`` builds its views into ``build/2.2/handoff``. It is a drop-in for
+2.1: the outline, the pins and their order, the SRAM places, the supply pins,
+the scan ports, both modes, the clock periods and the port budgets are
+unchanged, and ``make recovery-checks`` holds the routed top to 1.0's outline,
+pins and SRAM places. The chip sees these differences from 2.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 2.1
+     - 2.2
+   * - ``clk`` insertion delay at SS, TT, FF
+     - 414.3, 313.3, 256.0 ps
+     - 409.0, 307.3, 249.4 ps
+   * - ``hclk`` insertion delay at SS, TT, FF
+     - 101.0, 75.4, 61.1 ps
+     - 116.2, 86.8, 70.2 ps
+   * - extrinsic beat after its step
+     - as in 2.0
+     - one cycle earlier, as in 1.1, same values and order
+   * - scan chain length, tile chains
+     - 1,043 to 1,045 flops
+     - 935 to 936 flops
+
+Values and the ID register are 2.1's. The figures come from the views runs of
+each release (``build/2.*/siso_top/reports/views_summary_*.rpt``).
+
 Estimates and gaps
 ------------------
 
