@@ -147,3 +147,20 @@ siso_top_2.1,setup_slack_ns,0.07335
 siso_top_2.1,synth_cells,13915
 siso_top_2.1,timed_endpoints,34230
 siso_top_2.1,wire_length_um,631663
+siso_top_2.2,bench_cycles,3327
+siso_top_2.2,bench_end_to_end_steps_per_cycle,6.402
+siso_top_2.2,bench_stall_latency_cycles,4
+siso_top_2.2,bench_steps_per_cycle,7.387
+siso_top_2.2,cell_area_um2,4468.68
+siso_top_2.2,core_area_um2,102101
+siso_top_2.2,die_area_um2,103532
+siso_top_2.2,excepted_endpoints,1236
+siso_top_2.2,exceptions,14
+siso_top_2.2,hold_slack_ns,0.008946
+siso_top_2.2,max_delays_ns,11
+siso_top_2.2,period_ns,1
+siso_top_2.2,power_mw,122.974
+siso_top_2.2,setup_slack_ns,0.063857
+siso_top_2.2,synth_cells,13915
+siso_top_2.2,timed_endpoints,34230
+siso_top_2.2,wire_length_um,589936
