@@ -1,9 +1,88 @@
 Releases
 ========
 
-The block has four releases. Release 1.1 is the current 850 MHz part,
-release 2.0 is its 1 GHz speed grade, and release 2.1 is a metal-only change
-of the grade.
+The block has five releases. Release 1.1 is the current 850 MHz part,
+release 2.0 is its 1 GHz speed grade, release 2.1 is a metal-only change
+of the grade, and release 2.2 implements the 2.1 function again for less
+power.
+
+Release 2.2
+-----------
+
+Release 2.2 is the 2.1 function implemented again from synthesis at 1.000 ns
+to take less power on the same workload. Its values, register map and ID are
+2.1's, and it is a drop-in for 2.1 at chip level: the block outline, the pins
+and their order, the SRAMs and their places, the scan ports and both modes
+are 1.0's (``doc/specification.rst``, Release 2.2).
+
+.. image:: images/siso_tile_2.2.png
+   :width: 500
+   :alt: routed siso_tile of release 2.2, 92.286 x 66.150 um
+
+.. image:: images/siso_top_2.2.png
+   :width: 600
+   :alt: routed siso_top of release 2.2, with lower tiles and the SRAMs in their 1.0 places
+
+What differs from 2.1:
+
+- The BMU has four register stages again, as in 1.1, so each extrinsic beat
+  comes one cycle earlier (2W + 8 cycles). The tile holds 544 registers
+  fewer, and it is 92.286 x 66.150 um, routed at 58.7%.
+- The tile's clock tree aims at the slew limit rather than the least skew,
+  with leaves of up to 64 pins and no 12x or 16x buffer below the root. The
+  top's tree clusters sinks within 50 um, which gives the gated branch of
+  ``u_gate_alpha`` leaves of its own: flat skew falls from 69.6 to 30.3 ps.
+- Power at TT on the whole workload run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 2.1
+     - 2.2
+   * - tile, total
+     - 9.28 mW
+     - 8.32 mW (goal 8.60)
+   * - tile clock, sequential, combinational
+     - 1.92, 3.93, 3.43 mW
+     - 1.33, 3.25, 3.73 mW
+   * - tile internal, switching, leakage
+     - 5.50, 3.77, 0.01 mW
+     - 4.77, 3.53, 0.02 mW
+   * - top's own instances (SRAM Liberty power included), clock tree
+     - 36.70 mW, 2.20 mW
+     - 36.93 mW, 2.42 mW
+   * - block (eight tiles, the top and the SRAM terms)
+     - 130.44 mW
+     - 122.97 mW (goal 125.0)
+
+Status
+~~~~~~
+
+Release 2.2 is commit 846bdd4, and it is signed off at both levels. In a
+clean clone with an empty build folder and ``THREADS=8``, the 2.2 steps of
+``make signoff`` gave SIGNOFF PASS under ``--release`` at ``siso_tile_2.2``
+(29 passed) and ``siso_top_2.2`` (31 passed), with the locked power goals met
+(tile 8.32 mW, block 122.97 mW, the whole 7,955.51 ns workload run counted).
+Flat timing (setup +11.4 ps at SS, hold +7.2 ps at FF, skew 30.3 ps), scan
+shift through all 48 chains, the four-state reset simulation, every target
+check, the drop-in check against 1.0's frame and the spare count passed, and
+``make handoff-2.2`` wrote the views. A second clone signed off 1.0, 2.0,
+2.1 and the 1.1 tile again and repeated every earlier sum, but did not reach
+the end of ``make signoff`` in the session (``runs/release-2.2.rst``).
+
+Known limits of 2.2
+~~~~~~~~~~~~~~~~~~~
+
+- No delay simulation of a BMU was run, so glitch power is counted in
+  neither form. The four-stage form was kept by the rule that its saving
+  (0.72 mW) exceeds 10% of the BMUs' logic power (0.23 mW).
+- The top's clock tree takes 0.22 mW more than 2.1's, the price of the skew
+  fix, and the top's own power is not lower than 2.1's.
+- The tile's hold slack at FF is +7.3 ps, against +9.8 ps in 2.1.
+- The limits of 2.0 hold for 2.2 as well: the scan ports' token functional
+  budget, typical-only SRAM views, sampled DRC windows, no metal fill and no
+  dynamic IR.
 
 Release 2.1
 -----------

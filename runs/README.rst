@@ -358,3 +358,26 @@ this table.
      - 0
      - 2.1 tile 3,687.9, top 4,537.5
      - ``release-2.1.rst``
+   * - 2.2 trials: five-stage tile with the 2.2 tree, four-stage tile with
+       the grade's tree
+     - tile
+     - route, finish; sign-off power, slack and clocks: 9.035 and 8.421 mW
+     - +23.6, +16.2
+     - 0
+     - +10.2, +9.8
+     - 0
+     - 0
+     - 3,688.9, 3,570.1
+     - ``release-2.2.rst``
+   * - 2.2 tile and top from synthesis (four-stage BMU, 2.2 trees)
+     - tile and top
+     - route, finish; tile sign-off PASS (28 passed) with ``--record``, top
+       with ``--record``: all passed but levels (the working tile folder
+       held a run failed on the record); 8.32 and 122.97 mW
+     - tile +20.3, top +63.9
+     - 0
+     - tile +7.3, top +8.9
+     - 0
+     - 0
+     - tile 3,560.1, top 4,468.7
+     - ``release-2.2.rst``

@@ -193,3 +193,129 @@ The first 2.2 top failed the sign-off's port-buffer check at
 buffer and joined the port to an AND3. The top's placement now holds those
 nets (``KEEP_PORT_NETS``, set by 2.2 alone), and every 2.2 port meets exactly
 one cell.
+
+Checks on the working layouts
+-----------------------------
+
+On the working 2.2 layouts, which the release clones repeated byte for byte,
+``make project-checks-2.2`` and ``make recovery-checks`` passed: flat timing
+through the hierarchy (setup +11.4 ps at SS, hold +7.2 ps at FF, skew 30.3 ps
+at SS and 22.3 ps at FF, against 69.6 and 45.7 ps in 2.1), scan shift through
+all 48 chains (tile chains of 935 and 936 flops), the four-state reset
+simulation on the RTL and the routed netlists (183 checks each), every
+floorplan, scan and SLVT target (tile 58.7% routed, SLVT 4.2% in the tile and
+3.5% over the block), the drop-in check against 1.0's frame, and the spare
+count (175 tile gates in 25 groups and 140 top gates in 20, all free). The
+locked bench on the 2.2 RTL (``make recovery-bench``) passed its twelve runs,
+with 3,327 cycles for the workload (7.387 steps per cycle) and a stall
+latency of 4, and the tile unit bench passed at W = 17 and 24 with a latency
+of 2W + 8.
+
+Mutants on the 2.2 RTL leave tile #107 (``run_q`` stuck at 1 in the
+``bnd_in`` enable) and top #1 (bit 1 of ``backward_length - 1`` stuck at 1,
+equivalent at W = 24) and #97 (``product_valid`` leaving reset at 1, the
+stray step overwritten before a pass starts). All three were known from
+earlier releases, and none lies on a line that 2.2 changes, so no test was
+added. Coverage is 100% of lines and branches at both levels.
+
+Make and stamps
+---------------
+
+The top's stages now take the tile's views as prerequisites (commit
+88f935b). In a copy of the tree with an empty build folder, ``make -j 2
+finish-top THREADS=4`` built the whole 1.0 tile before the top's floorplan
+and gave the 1.0 sums. Two faults of the stamps were found on the way and
+mended (commit cfb6527):
+
+- The 2.1 top's ECO ran again on every make call. The top's own route rule
+  added ``route.stamp`` to the ECO's ``route.odb``, and make remade
+  ``route.odb`` for that prerequisite although the ECO call marked it old
+  with ``-o``. The rule now stands only outside a metal-only release. After
+  a rebuild of 1.0 to 2.1 from empty, a second ``make spin-top`` and ``make
+  handoff-2.1`` ran nothing.
+- The tile's hash reached the top's floorplan stamp by a target-specific
+  variable, which make passes to every prerequisite it builds for that
+  target. Once the views were prerequisites, the tile's own stamps took the
+  hash too and flipped between calls. A level variable now carries it.
+
+Stamps keep the listing of their inputs beside them, and the one before, so
+that a stage that runs again shows which input changed.
+
+Release run
+-----------
+
+Two clean clones of main ran side by side, each with an empty build folder
+and ``THREADS=8``, from 07:08 and 08:21:
+
+- Clone A, commit d9c1b89, ``make -k -j 2 signoff RELEASE=1
+  SIGNOFF_JOBS=7``. It was fast-forwarded to ed18c6c at 08:31, before any
+  2.2 sign-off step, to pick up the top's record rows; the commits in
+  between change only ``doc/integration.rst`` and ``runs/signoff.csv``.
+  Under ``-j 2`` every top waited for its tile's views. By 10:20 it gave
+  SIGNOFF PASS at ``siso_tile`` (28 passed) and ``siso_top`` (30), and under
+  ``--release`` at ``siso_tile_1.1`` (30), ``siso_tile_1ghz`` (28),
+  ``siso_top_1ghz`` (30), ``siso_tile_2.1`` (30) and ``siso_top_2.1`` (32).
+  The project's checks of 1.1, 2.0 and 2.1, ``grade-checks``,
+  ``grade-frame``, ``abstract-check-1.1`` and ``spin-checks`` passed, and
+  all 17 sums of ``runs/release.sha256`` repeated. Its ``siso_top_1.1``
+  sign-off and its 2.2 steps had not finished when the session had to
+  close, so this run did not complete ``make signoff``.
+- Clone B, commit f7df890, ran the 2.2 steps of ``make signoff`` with the
+  same commands: ``make recovery-top``, ``signoff run
+  signoff/siso_tile_2.2.toml --release``, a fast-forward to 846bdd4 (the
+  top's record rows and documents only), ``signoff run
+  signoff/siso_top_2.2.toml --release``, ``make project-checks-2.2``, ``make
+  recovery-checks`` and ``make handoff-2.2``.
+
+Results of clone B:
+
+.. code-block:: text
+
+   SIGNOFF PASS siso_tile_2.2: 29 passed; not applicable: frozen, macros, antenna, rebuilt, levels
+   SIGNOFF PASS siso_top_2.2: 31 passed; not applicable: frozen, antenna, rebuilt
+   PASS  flat-timing (2.2)
+   PASS  scan-sim (2.2)
+   PASS  reset-sim (2.2)
+   PASS  target-checks (2.2)
+
+``recovery-checks`` (drop-in against 1.0's frame, spare counts) passed, and
+``make handoff-2.2`` wrote the views and the manifest. The six 2.2 layouts
+of clone B equal the working runs':
+
+.. list-table::
+   :header-rows: 1
+
+   * - File of ``build/2.2``
+     - SHA-256, first 16 digits
+   * - ``siso_tile/synth/netlist.v``
+     - eabb3247b987ccbb
+   * - ``siso_tile/final.def``
+     - ab467ddca1e88dd0
+   * - ``siso_tile/final.gds``
+     - b8541e3980fce5de
+   * - ``siso_top/synth/netlist.v``
+     - c047ce132ce74f9d
+   * - ``siso_top/final.def``
+     - 938add3111c985bd
+   * - ``siso_top/final.gds``
+     - 7936684e7c19698c
+
+Memory in use, sampled every 30 s, peaked at 37.6 GB at 09:08, with three
+sign-off runs of both clones and the CI run at once. CI (``.ci/run``, empty HOME) passed on a clean clone
+of commit 846bdd4: 24 passed, 0 failed, in 32 minutes beside the release
+run.
+
+Left open
+---------
+
+- ``make signoff`` did not run to its end in one clone: clone A stopped
+  before ``siso_top_1.1`` and 2.2 finished, and 2.2 was signed off in clone
+  B. The 1.1 top's layout repeated its sum, and it was last signed off in
+  the 2.1 release run.
+- No delay simulation of a BMU was run; the four-stage form was kept by the
+  10% rule.
+- The top's own power is 0.23 mW above 2.1's, from its larger clock tree.
+- The tile's hold slack at FF is +7.3 ps (2.1: +9.8 ps), and flat setup is
+  +11.4 ps, close to the +10 ps at which sizing must stop.
+- As before: typical-only SRAM views, sampled DRC windows, no metal fill and
+  no dynamic IR.
