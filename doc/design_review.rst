@@ -512,7 +512,8 @@ Release 2.2: power recovery of the grade
 Release 2.2 is a new implementation of the 2.1 function at 1.000 ns, made
 from synthesis to take less power on the same workload. One review round,
 made apart from the writing of its plan, found P1 to P5. The figures in the
-last column come from the 2.2 layouts and trials (``runs/release-2.2.rst``).
+last column come from the 2.2 layouts and trials and from the release run
+of every release in one clone of commit c640e77 (``runs/release-2.2.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -544,8 +545,8 @@ last column come from the 2.2 layouts and trials (``runs/release-2.2.rst``).
      - The block goal is 8 x 8.60 + 56.2 = 125.0 mW. The branch is mended
        as a skew fix: the top's tree clusters sinks within 50 um, so a gated
        branch spread over the spine gets leaves of its own.
-     - The power study's top table, and the flat skew of 2.2 (35.5 ps)
-       beside 2.1's (69.6 ps)
+     - The power study's top table, and the flat skew of 2.2 at SS
+       (30.3 ps in the release run, commit c640e77) beside 2.1's (69.6 ps)
    * - P3
      - The flat netlist keeps a unit's name only on registers and clock
        gates, so a sum by name puts all logic under the tile. The command

@@ -59,17 +59,18 @@ What differs from 2.1:
 Status
 ~~~~~~
 
-Release 2.2 is commit 846bdd4, and it is signed off at both levels. In a
-clean clone with an empty build folder and ``THREADS=8``, the 2.2 steps of
-``make signoff`` gave SIGNOFF PASS under ``--release`` at ``siso_tile_2.2``
-(29 passed) and ``siso_top_2.2`` (31 passed), with the locked power goals met
-(tile 8.32 mW, block 122.97 mW, the whole 7,955.51 ns workload run counted).
-Flat timing (setup +11.4 ps at SS, hold +7.2 ps at FF, skew 30.3 ps), scan
-shift through all 48 chains, the four-state reset simulation, every target
-check, the drop-in check against 1.0's frame and the spare count passed, and
-``make handoff-2.2`` wrote the views. A second clone signed off 1.0, 2.0,
-2.1 and the 1.1 tile again and repeated every earlier sum, but did not reach
-the end of ``make signoff`` in the session (``runs/release-2.2.rst``).
+Release 2.2 is commit 846bdd4, and it is signed off at both levels. In one
+clean clone of commit c640e77 (the sources of 846bdd4) with an empty build
+folder, ``make -k -j 2 signoff RELEASE=1 THREADS=8 SIGNOFF_JOBS=7`` rebuilt
+every release from synthesis in 208 minutes and gave SIGNOFF PASS under
+``--release`` at ``siso_tile_2.2`` (29 passed) and ``siso_top_2.2`` (31
+passed), with the locked power goals met (tile 8.32 mW, block 122.97 mW, the
+whole 7,955.51 ns workload run counted). Flat timing (setup +11.4 ps at SS,
+hold +7.2 ps at FF, skew 30.3 ps), scan shift through all 48 chains, the
+four-state reset simulation, every target check, the drop-in check against
+1.0's frame and the spare count passed, and ``make handoff-2.2`` wrote the
+views. The same run signed off 1.0, 1.1, 2.0 and 2.1 again, with their
+project checks, and repeated all 17 of their sums (``runs/release-2.2.rst``).
 
 Known limits of 2.2
 ~~~~~~~~~~~~~~~~~~~

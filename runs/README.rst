@@ -381,3 +381,15 @@ this table.
      - 0
      - tile 3,560.1, top 4,468.7
      - ``release-2.2.rst``
+   * - every release, ``make -k -j 2 signoff RELEASE=1``, commit c640e77
+     - 1.0, 1.1, 2.0, 2.1 and 2.2, tile and top
+     - ten sign-offs PASS (1.1 to 2.2 under ``--release``); project checks
+       of each release pass; 17 sums of 1.0 to 2.1 repeated; 2.2 layouts
+       equal the working ones; ``make handoff-2.2`` passes
+     - 2.2 tile +20.3, top +63.9
+     - 0
+     - 2.2 tile +7.3, top +8.9
+     - 0
+     - 0
+     - 2.2 tile 3,560.1, top 4,468.7
+     - ``release-2.2.rst``

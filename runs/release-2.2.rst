@@ -244,43 +244,67 @@ that a stage that runs again shows which input changed.
 Release run
 -----------
 
-Two clean clones of main ran side by side, each with an empty build folder
-and ``THREADS=8``, from 07:08 and 08:21:
+The release run is ``make -k -j 2 signoff RELEASE=1 THREADS=8
+SIGNOFF_JOBS=7`` in one clean clone of commit c640e77, whose sources are
+those of 846bdd4 (the commit in between changes only the README, this
+record, ``runs/README.rst`` and ``doc/release.rst``), with an empty build
+folder. It started at 11:12 and ended at 14:40 with exit status 0 (208
+minutes). Under ``-j 2`` the 1 GHz chain (2.0, 2.1, 2.2) ran beside the
+850 MHz one (1.0, 1.1), and every top waited for its tile's views. Then
+``make handoff-2.2`` wrote the 2.2 hand-off: 21 files, each with its size
+and SHA-256 in the manifest.
 
-- Clone A, commit d9c1b89, ``make -k -j 2 signoff RELEASE=1
-  SIGNOFF_JOBS=7``. It was fast-forwarded to ed18c6c at 08:31, before any
-  2.2 sign-off step, to pick up the top's record rows; the commits in
-  between change only ``doc/integration.rst`` and ``runs/signoff.csv``.
-  Under ``-j 2`` every top waited for its tile's views. By 10:20 it gave
-  SIGNOFF PASS at ``siso_tile`` (28 passed) and ``siso_top`` (30), and under
-  ``--release`` at ``siso_tile_1.1`` (30), ``siso_tile_1ghz`` (28),
-  ``siso_top_1ghz`` (30), ``siso_tile_2.1`` (30) and ``siso_top_2.1`` (32).
-  The project's checks of 1.1, 2.0 and 2.1, ``grade-checks``,
-  ``grade-frame``, ``abstract-check-1.1`` and ``spin-checks`` passed, and
-  all 17 sums of ``runs/release.sha256`` repeated. Its ``siso_top_1.1``
-  sign-off and its 2.2 steps had not finished when the session had to
-  close, so this run did not complete ``make signoff``.
-- Clone B, commit f7df890, ran the 2.2 steps of ``make signoff`` with the
-  same commands: ``make recovery-top``, ``signoff run
-  signoff/siso_tile_2.2.toml --release``, a fast-forward to 846bdd4 (the
-  top's record rows and documents only), ``signoff run
-  signoff/siso_top_2.2.toml --release``, ``make project-checks-2.2``, ``make
-  recovery-checks`` and ``make handoff-2.2``.
-
-Results of clone B:
+The verdict lines of the sign-off command, in the order they came:
 
 .. code-block:: text
 
+   SIGNOFF PASS siso_tile_1ghz: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS siso_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS siso_top_1ghz: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS siso_tile_2.1: 30 passed; not applicable: macros, antenna, rebuilt, levels
+   SIGNOFF PASS siso_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS siso_tile_1.1: 30 passed; not applicable: macros, antenna, rebuilt, levels
+   SIGNOFF PASS siso_top_2.1: 32 passed; not applicable: antenna, rebuilt
+   SIGNOFF PASS siso_top_1.1: 31 passed; not applicable: antenna, rebuilt, faults
    SIGNOFF PASS siso_tile_2.2: 29 passed; not applicable: frozen, macros, antenna, rebuilt, levels
    SIGNOFF PASS siso_top_2.2: 31 passed; not applicable: frozen, antenna, rebuilt
-   PASS  flat-timing (2.2)
-   PASS  scan-sim (2.2)
-   PASS  reset-sim (2.2)
-   PASS  target-checks (2.2)
 
-``recovery-checks`` (drop-in against 1.0's frame, spare counts) passed, and
-``make handoff-2.2`` wrote the views and the manifest. The six 2.2 layouts
-of clone B equal the working runs':
+Sign-off of 1.1 to 2.2 ran with ``--release``. The project's checks of each
+release passed in the same run:
+
+.. code-block:: text
+
+   PASS  flat-timing, scan-sim, reset-sim, target-checks   (1.0, 1.1, 2.0, 2.1, 2.2)
+   PASS  grade-checks, grade-frame, abstract-check-1.1, spin-checks, recovery-checks
+   PASS  release-sums   (all 17 lines of runs/release.sha256: OK)
+
+Flat timing gave, at SS and FF in the functional mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Setup at SS
+     - Hold at FF
+     - Skew at SS, FF
+   * - 1.0 and 1.1
+     - +20.9 ps
+     - +10.0 ps
+     - 39.1, 28.2 ps
+   * - 2.0 and 2.1
+     - +26.7 ps
+     - +9.8 ps
+     - 69.6, 45.7 ps
+   * - 2.2
+     - +11.4 ps
+     - +7.2 ps
+     - 30.3, 22.3 ps
+
+The 2.2 figures of the command in this run: tile 8.318 mW (clock 1.330,
+sequential 3.254, combinational 3.734 mW), setup +20.3 ps at SS, hold
++7.3 ps at FF, 58.7% routed, IR drop 0.43%; block 122.974 mW, top setup
++63.9 ps, hold +8.9 ps, IR drop 0.71%. They equal the working runs', and the
+six 2.2 layouts equal the working ones:
 
 .. list-table::
    :header-rows: 1
@@ -300,18 +324,34 @@ of clone B equal the working runs':
    * - ``siso_top/final.gds``
      - 7936684e7c19698c
 
-Memory in use, sampled every 30 s, peaked at 37.6 GB at 09:08, with three
-sign-off runs of both clones and the CI run at once. CI (``.ci/run``, empty HOME) passed on a clean clone
-of commit 846bdd4: 24 passed, 0 failed, in 32 minutes beside the release
-run.
+Memory in use, sampled every 30 s, peaked at 24.8 GB (12:54), with two
+sign-off runs at once.
+
+Earlier runs of 2.2
+~~~~~~~~~~~~~~~~~~~
+
+Before this run, two clean clones had run side by side, each with an empty
+build folder and ``THREADS=8``. Clone A, commit d9c1b89 fast-forwarded to
+ed18c6c before any 2.2 step, ran ``make -k -j 2 signoff RELEASE=1
+SIGNOFF_JOBS=7`` from 07:08; by 10:20 it had given SIGNOFF PASS at
+``siso_tile`` (28), ``siso_top`` (30), ``siso_tile_1.1`` (30),
+``siso_tile_1ghz`` (28), ``siso_top_1ghz`` (30), ``siso_tile_2.1`` (30) and
+``siso_top_2.1`` (32), with those releases' checks and all 17 sums, and it
+was stopped before ``siso_top_1.1`` and 2.2 had finished. Clone B, commit
+f7df890, ran the 2.2 steps of ``make signoff`` by hand (``make
+recovery-top``, ``signoff run signoff/siso_tile_2.2.toml --release``, a
+fast-forward to 846bdd4, ``signoff run signoff/siso_top_2.2.toml
+--release``, ``make project-checks-2.2``, ``make recovery-checks``, ``make
+handoff-2.2``): SIGNOFF PASS at ``siso_tile_2.2`` (29) and ``siso_top_2.2``
+(31) on the same six layouts, with every 2.2 check passing. Memory then
+peaked at 37.6 GB with three sign-off runs and a CI run at once. CI
+(``.ci/run``, empty HOME) passed on clean clones of 846bdd4 (24 passed, 0
+failed, 32 minutes) and of c640e77, the commit of the release run (in 23
+minutes).
 
 Left open
 ---------
 
-- ``make signoff`` did not run to its end in one clone: clone A stopped
-  before ``siso_top_1.1`` and 2.2 finished, and 2.2 was signed off in clone
-  B. The 1.1 top's layout repeated its sum, and it was last signed off in
-  the 2.1 release run.
 - No delay simulation of a BMU was run; the four-stage form was kept by the
   10% rule.
 - The top's own power is 0.23 mW above 2.1's, from its larger clock tree.
