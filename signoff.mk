@@ -35,14 +35,15 @@ project-checks:
 	[ $$failed -eq 0 ]
 
 # EARLIER RELEASES
-# The layouts of 1.0, 1.1, 2.0 and 2.1 must repeat the sums of their release
-# runs, which runs/release.sha256 holds with paths below the build folder.
-RELEASE_SUMS = runs/release.sha256
+# The layouts of 1.0 to 2.2 must repeat the sums of their release runs: the
+# 17 of 1.0 to 2.1 in runs/release.sha256 and the six of 2.2 in
+# runs/release-2.2.sha256, with paths below the build folder.
+RELEASE_SUMS = runs/release.sha256 runs/release-2.2.sha256
 
 .PHONY: release-sums
 
 release-sums:
-	cd $(BUILD) && sha256sum --check $(abspath $(RELEASE_SUMS))
+	cd $(BUILD) && cat $(abspath $(RELEASE_SUMS)) | sha256sum --check
 
 # PROJECT TARGETS ON THE FINAL LAYOUTS
 .PHONY: target-checks

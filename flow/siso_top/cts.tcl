@@ -44,6 +44,11 @@ set spine_boxes [lsort -real -index 0 [lmap inst $srams {
   list [um [$box xMin]] [um [$box xMax]]
 }]]
 set centre_x [expr {([lindex $spine_boxes 0 1] + [lindex $spine_boxes 1 0]) / 2}]
+# With the spine SRAMs in the south band, the trunk ends at the middle of
+# the die instead.
+if {$BOUNDARY_SRAM_REGION ne "spine"} {
+  set centre_x [expr {[um [[$block getDieArea] xMax]] / 2}]
+}
 set root_x [expr {[um [[$block getCoreArea] xMin]] + 3.0}]
 set feed_x [expr {($root_x + $centre_x) / 2}]
 set trunk_buffer BUFx16f_ASAP7_75t_L

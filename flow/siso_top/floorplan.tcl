@@ -89,11 +89,21 @@ set core_margin [expr {4 * $row_height}]
 set die_width [expr {2 * $edge_margin + 3 * $tile_pitch + $tile_width}]
 
 set port_strip 8.0
-set band_height [expr {$port_sram_height + $port_strip}]
 set band_gap $BAND_GAP
-set spine_south $SPINE_MARGIN_SOUTH
-set spine_north $SPINE_MARGIN_NORTH
-set spine_height [expr {$spine_sram_height + $spine_south + $spine_north}]
+if {$BOUNDARY_SRAM_REGION eq "spine"} {
+  set band_height [expr {$port_sram_height + $port_strip}]
+  set spine_south $SPINE_MARGIN_SOUTH
+  set spine_north $SPINE_MARGIN_NORTH
+  set spine_height [expr {$spine_sram_height + $spine_south + $spine_north}]
+} elseif {$BOUNDARY_SRAM_REGION eq "band"} {
+  if {![string is double -strict $SPINE_HEIGHT] || $SPINE_HEIGHT <= 0} {
+    error "floorplan: boundary SRAMs in the band need a SPINE_HEIGHT in um, not '$SPINE_HEIGHT'"
+  }
+  set band_height [expr {max($port_sram_height, $spine_sram_height) + $port_strip}]
+  set spine_height $SPINE_HEIGHT
+} else {
+  error "floorplan: BOUNDARY_SRAM_REGION is '$BOUNDARY_SRAM_REGION', not spine or band"
+}
 set top_margin $TOP_MARGIN
 set die_height [expr {$band_height + $band_gap + 2 * $tile_height + $spine_height + $top_margin}]
 
@@ -162,17 +172,36 @@ for {set pair 0} {$pair < 4} {incr pair} {
     -location [list [on_sites [expr {$centre + $pair_gap / 2}]] $band_sram_y] -orientation R0
 }
 
-# SPINE MACROS
-# Each spine macro has a pin channel of its own on its west side.
+# BOUNDARY MACROS
 set spine_srams [instances_of $spine_sram 3]
-set pin_channel 28.0
-set spine_step [expr {$spine_sram_width + $pin_channel}]
-set spine_x [expr {($die_width - 3 * $spine_step) / 2 + $pin_channel}]
-set spine_sram_y [on_rows [expr {$spine_y + $spine_south}]]
+if {$BOUNDARY_SRAM_REGION eq "spine"} {
+  # Each spine macro has a pin channel of its own on its west side.
+  set pin_channel 28.0
+  set spine_step [expr {$spine_sram_width + $pin_channel}]
+  set spine_x [expr {($die_width - 3 * $spine_step) / 2 + $pin_channel}]
+  set spine_sram_y [on_rows [expr {$spine_y + $spine_south}]]
 
-for {set i 0} {$i < 3} {incr i} {
-  place_macro -macro_name [lindex $spine_srams $i] \
-    -location [list [on_sites [expr {$spine_x + $i * $spine_step}]] $spine_sram_y] -orientation R0
+  for {set i 0} {$i < 3} {incr i} {
+    place_macro -macro_name [lindex $spine_srams $i] \
+      -location [list [on_sites [expr {$spine_x + $i * $spine_step}]] $spine_sram_y] -orientation R0
+  }
+} else {
+  # Macro i fills the gap between pairs i and i + 1, under the channel
+  # between tiles i and i + 1, with its tops level with the band's.
+  set boundary_y [on_rows [expr {$band_height - $spine_sram_height}]]
+  for {set i 0} {$i < 3} {incr i} {
+    set west_box [[$block findInst [lindex $port_srams [expr {2 * $i + 1}]]] getBBox]
+    set east_box [[$block findInst [lindex $port_srams [expr {2 * $i + 2}]]] getBBox]
+    if {$BOUNDARY_SRAM_ORIENT eq "R0"} {
+      set x [expr {[um [$east_box xMin]] - $BOUNDARY_SRAM_BACK_GAP - $spine_sram_width}]
+    } elseif {$BOUNDARY_SRAM_ORIENT eq "MY"} {
+      set x [expr {[um [$west_box xMax]] + $BOUNDARY_SRAM_BACK_GAP}]
+    } else {
+      error "floorplan: BOUNDARY_SRAM_ORIENT is '$BOUNDARY_SRAM_ORIENT', not R0 or MY"
+    }
+    place_macro -macro_name [lindex $spine_srams $i] \
+      -location [list [on_sites $x] $boundary_y] -orientation $BOUNDARY_SRAM_ORIENT
+  }
 }
 
 set macros [concat [lmap index {0 1 2 3 4 5 6 7} {set tile($index)}] $port_srams $spine_srams]

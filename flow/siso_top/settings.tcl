@@ -13,6 +13,16 @@ set BAND_GAP 5.0
 set SPINE_MARGIN_SOUTH 7.6
 set SPINE_MARGIN_NORTH 7.6
 set TOP_MARGIN 5.0
+# Region of the three boundary SRAMs (64x256). "spine" puts them in a row at
+# the middle of the spine, whose height they and its margins then set.
+# "band" puts them into the three gaps between the pairs of the south band,
+# which grows to their height, with their pin edge (west in R0, east in MY)
+# facing a strip of the gap and their other edge BOUNDARY_SRAM_BACK_GAP from
+# the pair beside them; the spine is then SPINE_HEIGHT tall.
+set BOUNDARY_SRAM_REGION spine
+set BOUNDARY_SRAM_ORIENT R0
+set BOUNDARY_SRAM_BACK_GAP 4.0
+set SPINE_HEIGHT {}
 
 # PLACEMENT
 set PLACE_DENSITY 0.6
