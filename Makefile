@@ -224,3 +224,4 @@ clean:
 -include spin/spin.mk
 -include spin/bench.mk
 -include recovery/recovery.mk
+-include lower/lower.mk
