@@ -6,14 +6,14 @@ HANDOFF_DIR = $(BUILD)/handoff
 PIN_TABLE = $(TOP_DIR)/reports/south_pins.rst
 HANDOFF_SDC_DIR = constraints
 
-# $(call handoff_views,DESIGN,GDS) gives the name=source pairs of a level.
-handoff_views = $(addprefix $(1)/,$(1).gds=$(2) $(1).lef=$(BUILD)/$(1)/$(1).lef \
-    $(foreach corner,slow typical fast,$(1)_$(corner).lib=$(BUILD)/$(1)/$(1)_$(corner).lib) \
-    $(1).v=$(BUILD)/$(1)/final.v $(1).spef=$(BUILD)/$(1)/$(1).spef \
+# $(call handoff_views,DESIGN,GDS,FOLDER) gives the name=source pairs of a level.
+handoff_views = $(addprefix $(1)/,$(1).gds=$(2) $(1).lef=$(3)/$(1).lef \
+    $(foreach corner,slow typical fast,$(1)_$(corner).lib=$(3)/$(1)_$(corner).lib) \
+    $(1).v=$(3)/final.v $(1).spef=$(3)/$(1).spef \
     $(foreach mode,func shift,$(1)_$(mode).sdc=$(HANDOFF_SDC_DIR)/$(1)_$(mode).sdc))
 
-HANDOFF_FILES = $(call handoff_views,siso_tile,$(BUILD)/siso_tile/siso_tile.gds) \
-    $(call handoff_views,siso_top,$(TOP_DIR)/final.gds) \
+HANDOFF_FILES = $(call handoff_views,siso_tile,$(TILE_DIR)/siso_tile.gds,$(TILE_DIR)) \
+    $(call handoff_views,siso_top,$(TOP_DIR)/final.gds,$(TOP_DIR)) \
     integration.rst=doc/integration.rst south_pins.rst=doc/south_pins.rst interface.rst=doc/interface.rst
 
 .PHONY: handoff pin-table
@@ -22,7 +22,10 @@ HANDOFF_FILES = $(call handoff_views,siso_tile,$(BUILD)/siso_tile/siso_tile.gds)
 # first even under make -j.
 .NOTPARALLEL: handoff
 
-handoff: finish-tile finish-top
+# A release that reuses an earlier tile builds only its top here.
+HANDOFF_BUILDS ?= finish-tile finish-top
+
+handoff: $(HANDOFF_BUILDS)
 	@rm -rf $(HANDOFF_DIR)
 	@missing=0; \
 	for pair in $(HANDOFF_FILES); do \

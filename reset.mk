@@ -9,7 +9,7 @@ RESET_DIR = $(BUILD)/verif/reset
 RESET_BENCH = tests/reset/siso_reset_tb.sv
 RESET_MODELS = tb/models/fakeram_256x64.sv tb/models/fakeram7_64x256.sv
 RESET_GATE_MODEL = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-RESET_NETLISTS = $(BUILD)/siso_tile/synth/netlist.v $(BUILD)/siso_top/synth/netlist.v
+RESET_NETLISTS = $(TILE_DIR)/synth/netlist.v $(BUILD)/siso_top/synth/netlist.v
 
 .PHONY: reset-sim reset-sim-rtl reset-sim-netlist reset-sim-broken
 

@@ -8,8 +8,8 @@
 include tools/sim.mk
 
 SCAN_DIR = $(BUILD)/verif/scan
-SCAN_TILE_FOUND = $(wildcard $(BUILD)/siso_tile/final.v $(BUILD)/siso_tile/place.v)
-SCAN_TILE_NETLIST = $(if $(SCAN_TILE_FOUND),$(firstword $(shell ls -t $(SCAN_TILE_FOUND))),$(BUILD)/siso_tile/place.v)
+SCAN_TILE_FOUND = $(wildcard $(TILE_DIR)/final.v $(TILE_DIR)/place.v)
+SCAN_TILE_NETLIST = $(if $(SCAN_TILE_FOUND),$(firstword $(shell ls -t $(SCAN_TILE_FOUND))),$(TILE_DIR)/place.v)
 SCAN_TOP_FOUND = $(wildcard $(BUILD)/siso_top/final.v $(BUILD)/siso_top/place.def)
 SCAN_TOP_NETLIST = $(if $(SCAN_TOP_FOUND),$(firstword $(shell ls -t $(SCAN_TOP_FOUND))),$(BUILD)/siso_top/place.def)
 SCAN_MODELS = $(addprefix --model ,tb/models/fakeram_256x64.sv tb/models/fakeram7_64x256.sv)

@@ -53,10 +53,10 @@ TARGET_TILE_SETTINGS = flow/siso_tile/settings.tcl
 TARGET_TOP_SETTINGS = flow/siso_top/settings.tcl
 
 target-checks:
-	python3 scripts/check_floorplan.py --level siso_tile --def $(BUILD)/siso_tile/final.def $(addprefix --settings ,$(TARGET_TILE_SETTINGS))
+	python3 scripts/check_floorplan.py --level siso_tile --def $(TILE_DIR)/final.def $(addprefix --settings ,$(TARGET_TILE_SETTINGS))
 	python3 scripts/check_floorplan.py --level siso_top --def $(BUILD)/siso_top/final.def $(addprefix --settings ,$(TARGET_TOP_SETTINGS)) \
 	    --lef $(TILE_LEF)
-	python3 scripts/check_vt_share.py --tile $(BUILD)/siso_tile/final.v --top $(BUILD)/siso_top/final.v
+	python3 scripts/check_vt_share.py --tile $(TILE_DIR)/final.v --top $(BUILD)/siso_top/final.v
 
 # PICTURES FOR THE DOCUMENTS
 .PHONY: pictures
