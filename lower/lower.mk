@@ -45,7 +45,8 @@ ifndef LOWER
 
 LOWER_MAKE = $(MAKE) --no-print-directory BUILD=$(LOWER_BUILD) GRADE=1 RECOVERY=1 LOWER=1 THREADS=$(THREADS) \
     RTL_FILES='$(LOWER_BUILD)/rtl/siso_pkg.sv $(filter-out %/siso_pkg.sv,$(sort $(subst rtl/,$(LOWER_BUILD)/rtl/,$(wildcard rtl/*.sv))))' \
-    RELEASE_TOP_SETTINGS='$(LOWER_TOP_SETTINGS)' TILE_DIR=$(abspath $(LOWER_TILE_DIR))
+    RELEASE_TILE_SETTINGS='$(RECOVERY_TILE_SETTINGS)' RELEASE_TOP_SETTINGS='$(LOWER_TOP_SETTINGS)' \
+    TILE_DIR=$(abspath $(LOWER_TILE_DIR)) HANDOFF_BUILDS=finish-top
 
 .PHONY: lower-bench lower-synth lower-place-top lower-top
 
@@ -62,4 +63,76 @@ lower-place-top: lower-sources lower-tile
 lower-top: lower-sources lower-tile
 	$(LOWER_MAKE) synth-top finish-top
 
+handoff-3.0: lower-top
+	$(LOWER_MAKE) handoff
+
+# SIGN-OFF
+# The 3.0 top reads the report of the siso_tile_2.2 run, which a run empties
+# first, so it waits for that run to finish.
+CHECKS_3.0 = project-checks-3.0 lower-checks
+
+.PHONY: signoff-3.0 signoff-top-3.0 signoff-checks-3.0 project-checks-3.0 lower-checks
+
+signoff: signoff-3.0
+
+signoff-3.0: signoff-top-3.0 signoff-checks-3.0
+
+signoff-top-3.0: signoff-tile-2.2 lower-top
+	signoff run signoff/siso_top_3.0.toml -j $(SIGNOFF_JOBS) $(RELEASE_FLAGS) --out $(SIGNOFF_DIR)/siso_top_3.0
+
+signoff-checks-3.0: signoff-top-3.0
+	@failed=0; \
+	for check in $(CHECKS_3.0); do \
+	    if $(MAKE) --no-print-directory $$check; then echo "PASS  $$check"; \
+	    else echo "FAIL  $$check"; failed=$$((failed + 1)); fi; \
+	done; \
+	[ $$failed -eq 0 ]
+
+# Each check is its own call, as make hands -o to no deeper call.
+project-checks-3.0: lower-top
+	@failed=0; \
+	for check in $(SIGNOFF_CHECKS); do \
+	    if $(LOWER_MAKE) $$check; then echo "PASS  $$check (3.0)"; \
+	    else echo "FAIL  $$check (3.0)"; failed=$$((failed + 1)); fi; \
+	done; \
+	[ $$failed -eq 0 ]
+
+# SOUTH EDGE AND SPARE CELLS
+# The 3.0 top keeps 1.0's south edge, and carries every spare gate of the
+# top's plan, unused.
+lower-checks: lower-top
+	$(MAKE) --no-print-directory lower-frame
+	$(call spare_check,$(LOWER_BUILD)/siso_top/final.def,20,$(LOWER_BUILD)/siso_top/pdn.def)
+
+# PICTURES
+.PHONY: lower-pictures
+
+lower-pictures: lower-top
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen LEF_FILES='$(LEF_FILES)' MACRO_LEF_FILES='$(SRAM_LEFS) $(LOWER_TILE_DIR)/siso_tile.lef' \
+	    PICTURE_DEF=$(LOWER_BUILD)/siso_top/final.def PICTURE=doc/images/siso_top_3.0.png PICTURE_WIDTH=900 \
+	    openroad -no_init -exit flow/siso_top/picture.tcl > $(LOWER_BUILD)/pictures_top.log 2>&1 \
+	    || { tail -20 $(LOWER_BUILD)/pictures_top.log; exit 1; }
+
 endif
+
+-include lower/checks.mk
+
+# BOUNDARY PATHS
+# The read and write paths of the three boundary SRAMs at one stage of the
+# 3.0 top (place, cts or final), at SS and FF.
+BOUNDARY_STAGE ?= place
+BOUNDARY_TABLE = $(LOWER_BUILD)/siso_top/reports/boundary_$(BOUNDARY_STAGE).txt
+
+.PHONY: lower-boundary-paths
+
+lower-boundary-paths:
+	@rm -f $(BOUNDARY_TABLE) $(BOUNDARY_TABLE).paths
+	@BOUNDARY_STAGE=$(BOUNDARY_STAGE) BOUNDARY_TABLE=$(abspath $(BOUNDARY_TABLE)) GRADE_SETTINGS='grade/flow/siso_top.tcl $(LOWER_TOP_SETTINGS)' \
+	    MACRO_LEF_FILES='$(SRAM_LEFS) $(LOWER_TILE_DIR)/siso_tile.lef' SRAM_LIB_FILES='$(SRAM_LIBS)' \
+	    MACRO_LIB_FILES='$(SRAM_LIBS) $(LOWER_TILE_DIR)/siso_tile_slow.lib' \
+	    TILE_LIB_FILES='$(foreach corner,slow typical fast,$(corner) $(LOWER_TILE_DIR)/siso_tile_$(corner).lib)' \
+	    $(call level_environment,siso_top) RESULTS_DIR=$(LOWER_BUILD)/siso_top REPORTS_DIR=$(LOWER_BUILD)/siso_top/reports \
+	    SDC_FILE=$(LOWER_BUILD)/constraints/siso_top_func.sdc \
+	    $(PNR) -exit lower/boundary_paths.tcl > $(BOUNDARY_TABLE).log 2>&1 || { tail -20 $(BOUNDARY_TABLE).log; exit 1; }
+	@cat $(BOUNDARY_TABLE)
