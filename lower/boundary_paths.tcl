@@ -2,7 +2,7 @@ source flow/siso_top/corners.tcl
 
 # DESIGN
 set stage $::env(BOUNDARY_STAGE)
-open_stage $stage
+open_stage [expr {$stage eq "final" ? "route" : $stage}]
 read_timing
 if {$stage ne "place"} {
   set_propagated_clock [all_clocks]

@@ -122,6 +122,7 @@ endif
 # The read and write paths of the three boundary SRAMs at one stage of the
 # 3.0 top (place, cts or final), at SS and FF.
 BOUNDARY_STAGE ?= place
+BOUNDARY_SCRIPT ?= lower/boundary_paths.tcl
 BOUNDARY_TABLE = $(LOWER_BUILD)/siso_top/reports/boundary_$(BOUNDARY_STAGE).txt
 
 .PHONY: lower-boundary-paths
@@ -134,5 +135,5 @@ lower-boundary-paths:
 	    TILE_LIB_FILES='$(foreach corner,slow typical fast,$(corner) $(LOWER_TILE_DIR)/siso_tile_$(corner).lib)' \
 	    $(call level_environment,siso_top) RESULTS_DIR=$(LOWER_BUILD)/siso_top REPORTS_DIR=$(LOWER_BUILD)/siso_top/reports \
 	    SDC_FILE=$(LOWER_BUILD)/constraints/siso_top_func.sdc \
-	    $(PNR) -exit lower/boundary_paths.tcl > $(BOUNDARY_TABLE).log 2>&1 || { tail -20 $(BOUNDARY_TABLE).log; exit 1; }
+	    $(PNR) -exit $(BOUNDARY_SCRIPT) > $(BOUNDARY_TABLE).log 2>&1 || { tail -20 $(BOUNDARY_TABLE).log; exit 1; }
 	@cat $(BOUNDARY_TABLE)
