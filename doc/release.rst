@@ -11,7 +11,8 @@ Release 2.2
 
 Release 2.2 is the 2.1 function implemented again from synthesis at 1.000 ns
 to take less power on the same workload. Its values, register map and ID are
-2.1's, and it is a drop-in for 2.1 at chip level: the block outline, the pins
+2.1's (ID names the function version, not the release, ``doc/interface.rst``),
+and it is a drop-in for 2.1 at chip level: the block outline, the pins
 and their order, the SRAMs and their places, the scan ports and both modes
 are 1.0's (``doc/specification.rst``, Release 2.2).
 
@@ -56,6 +57,29 @@ What differs from 2.1:
      - 130.44 mW
      - 122.97 mW (goal 125.0)
 
+Commands
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it does
+   * - ``make recovery-tile``, ``make recovery-top``, ``make handoff-2.2``
+     - the patched sources in ``build/2.2``, both levels from synthesis to
+       GDS and their views, and the hand-off (``RECOVERY_BUILD``,
+       ``RECOVERY_SKIP`` and ``RECOVERY_TRIAL`` make a trial in its own
+       folder)
+   * - ``make recovery-bench``
+     - the twelve runs of the sign-off bench on the 2.2 RTL
+   * - ``make recovery-checks``
+     - the 2.2 drop-in and spare checks
+   * - ``make power-study``
+     - the power of each level per unit and clock gate from a sign-off run
+       (``STUDY_RELEASE=2.2``)
+   * - ``make release-sums``
+     - the layouts of 1.0 to 2.1 against the sums of their release runs
+
 Status
 ~~~~~~
 
@@ -81,6 +105,8 @@ Known limits of 2.2
 - The top's clock tree takes 0.22 mW more than 2.1's, the price of the skew
   fix, and the top's own power is not lower than 2.1's.
 - The tile's hold slack at FF is +7.3 ps, against +9.8 ps in 2.1.
+- Mutants top #1 and #97 and tile #107 survive, as in earlier releases.
+  None lies on a line that 2.2 changes, so no test was added.
 - The limits of 2.0 hold for 2.2 as well: the scan ports' token functional
   budget, typical-only SRAM views, sampled DRC windows, no metal fill and no
   dynamic IR.
@@ -91,7 +117,10 @@ Release 2.1
 Release 2.1 is release 2.0 changed on its routed layouts with spare gates
 alone. No cell is added, removed, moved or resized, fill included, and the
 clocks, pins, outline, SRAM places, timing budgets and latency are 2.0's
-(``doc/specification.rst``, Release 2.1).
+(``doc/specification.rst``, Release 2.1). The change is made by
+``spin/siso_tile/eco.tcl`` and ``spin/siso_top/eco.tcl`` on the routed 2.0
+layouts, and both stages first check those layouts against the sums in
+``spin/start.sha256``.
 
 .. image:: images/siso_tile_2.1_eco.png
    :width: 500
@@ -110,6 +139,30 @@ What differs from 2.0:
   has +40.8 ps at SS, and the tile's worst path stays at +26.7 ps
   (``runs/release-2.1.rst``, Tile ECO).
 
+Commands
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it does
+   * - ``make spin-tile``, ``make spin-top``, ``make handoff-2.1``
+     - the patched sources in ``build/2.1``, the ECO stages on the routed
+       2.0 tile and top (which stop on a 2.0 start whose sums differ), both
+       levels to GDS and their views, and the hand-off
+   * - ``make spin-study``
+     - the timing study of the extrinsic output stage on a routed tile
+       (``STUDY_FROM=build/2.1`` for the 2.1 tile)
+   * - ``make spin-checks``, ``make spin-picture``
+     - the 2.1 drop-in, spare and abstract checks, and the picture of the
+       tile's changed nets
+   * - ``make spin-bench``, ``make spin-bench-2.0``
+     - the twelve runs of the 2.1 bench, and the same bench on the 2.0 RTL,
+       which must fail only at negative ties and at 0x010
+   * - ``make scaling-check``, ``make scaling-check-broken``
+     - the exhaustive check of the scaling on 2.0 and 2.1, and its broken run
+
 Status
 ~~~~~~
 
@@ -119,9 +172,10 @@ release run, two clean clones of that commit with empty build folders and
 (``runs/release-2.1.rst``, Release run). On 2.1:
 
 - ``siso_tile_2.1``: SIGNOFF PASS under ``--release``, 30 passed, with
-  ``frozen`` (base layers kept, no cell added, removed, moved or resized,
-  27 nets routed again), ``equiv``, ``rtl`` and the fault
-  ``half_up_restored`` caught by ``rtl``.
+  ``frozen`` (ports, pins, pin order, outline, base layers and clock tree
+  kept, no cell added, removed, moved or resized, 27 nets routed again),
+  ``equiv`` against the resynthesized 2.1 RTL, ``rtl`` against the 2.1 RTL
+  and the fault ``half_up_restored`` caught by ``rtl``.
 - ``siso_top_2.1``: SIGNOFF PASS under ``--release``, 32 passed, with
   ``frozen`` (24 nets routed again), ``levels`` on the 2.1 tile's run and
   the fault ``wrong_id_bit`` caught by the bench.
@@ -131,6 +185,8 @@ release run, two clean clones of that commit with empty build folders and
   frame, the abstract check against 2.0's and the spare-cell count passed.
 - Power at TT on the workload: tile 9.28 mW and top 130.44 mW (2.0: 9.28
   and 130.43 mW).
+- ``make handoff-2.1`` wrote 21 views and the manifest once commit d91254c
+  gave the 2.1 top 2.0's south pin table.
 
 The same run rebuilt the 2.0 start with the sums of ``spin/start.sha256``,
 made the 2.1 layouts with the sums of the working runs, and signed off 1.0,
@@ -144,6 +200,14 @@ Known limits of 2.1
   which 2.0's abstract blocks over the whole tile, was not possible.
 - The 2.0 start is a clean rebuild of the 2.0 sources, since the 2.0 release
   run's build was gone. Its sums are recorded in ``spin/start.sha256``.
+- Core skew is 69.6 ps at SS, as in 2.0, against 39.1 ps in 1.0. The rise
+  comes from one clock-gated branch of the top's own tree
+  (``u_gate_alpha``), not from the taller tiles. The flat timing of 2.0 was
+  traced again for the review's hold question (G10) and stands, with
+  +112.4 ps on the path the review named and +9.8 ps worst. The open timer
+  keeps only the last SPEF read, so a flat run there loses the wires of all
+  tiles but one (``runs/release-2.1.rst``, Flat timing and the 2.0
+  questions).
 - The limits of 2.0 hold for 2.1 as well: chains of up to 1,045 flops, the
   scan ports' token functional budget, typical-only SRAM views, sampled DRC
   windows, no metal fill and no dynamic IR.
@@ -166,7 +230,8 @@ What differs from 1.1:
 
 - Each BMU has a fifth register stage and the extrinsic unit a one-adder
   stage, so every extrinsic beat and boundary metric leaves the tile one
-  cycle later, with the same values and order.
+  cycle later, with the same values and order. A step's LLR leaves 2W + 9
+  cycles after it.
 - The tile's outline is 92.286 x 69.120 um, 8.5% more than 1.1's, for 568
   more flops and the repair for the shorter period. The band gap, the spine
   margins and the top margin give the height.
@@ -177,10 +242,31 @@ What differs from 1.1:
 - Power at TT on the workload rises with the clock (tile 9.28 mW against
   6.90 mW).
 
+Commands
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it does
+   * - ``make grade-tile``, ``make grade-top``
+     - the patched sources in ``build/2.0`` and both levels to GDS and their
+       views
+   * - ``make handoff-2.0``
+     - the hand-off views of 2.0 with their manifest, in
+       ``build/2.0/handoff``
+   * - ``make grade-checks``
+     - the grade's routed top against 1.0's outline, pins and SRAM places,
+       and its spare cells
+   * - ``make unit-table``
+     - the per-unit trial table of 1.1 and 2.0
+
 Status
 ~~~~~~
 
-Release 2.0 is commit 924cfaf, and it is signed off at both levels. In a
+Release 2.0 is commit 924cfaf (the sources of commit dab5d3b, with the
+top's sign-off figures recorded), and it is signed off at both levels. In a
 clean clone with an empty build folder and ``THREADS=8``, ``make -k
 signoff-2.0 RELEASE=1`` ran the sign-off command with ``--release`` on both
 grade configurations and the project's checks on the grade's layouts:
@@ -197,21 +283,28 @@ grade configurations and the project's checks on the grade's layouts:
 
 The same run rebuilt the 1.0 layouts and the 1.1 ECO tile with the SHA-256
 sums of the 1.1 release run. The verdict lines and figures are in
-``runs/release-2.0.rst``.
+``runs/release-2.0.rst``. Later, one ``make -k signoff RELEASE=1`` of commit
+09cfaa3 signed off 1.0, 1.1 and 2.0 together in 177 minutes, and rebuilt the
+1.0 and 1.1 layouts byte-identical to the 1.1 release run
+(``runs/release-2.0.rst``, Sign-off of every release in one run).
 
 Known limits of 2.0
 ~~~~~~~~~~~~~~~~~~~
 
-- One ``make -k signoff RELEASE=1`` of commit 09cfaa3 signed off 1.0, 1.1
-  and 2.0 together, and rebuilt the 1.0 and 1.1 layouts byte-identical to
-  the 1.1 release run (``runs/release-2.0.rst``).
 - The tile's scan chains hold up to 1,045 flops, 4.5% more shift time than
-  1.0's 931-flop chains at the same shift clock.
+  1.0's 931-flop chains at the same shift clock. The five chain ports of a
+  tile are fixed, so the grade's checks hold the chains under 1,050 flops
+  in place of the 1,000 of 1.0's check.
 - The scan ports take a token 100 ps outside the block in functional mode,
   where they carry no data.
+- Mutants tile #107 and top #98 (1.0's #97 in the new numbering) survive
+  as in 1.0, and top #1 survived in a working run. The bench is locked, so
+  no run could be added to it.
 - Top mutant #102 survives the sign-off's mutant check. It breaks the slot
   choice at a tie, which the locked bench does not reach. The project's
-  sequencer unit bench kills it (``runs/release-2.0.rst``).
+  sequencer unit bench kills it (``make sequencer-unit``), and ``make
+  sequencer-unit-broken`` shows that on a copy with #102 applied
+  (``runs/release-2.0.rst``).
 - The limits of 1.0 below hold for 2.0 too.
 
 
@@ -230,6 +323,31 @@ keeps its pins, outline and clock tree, and the top keeps its own cells,
 clock tree and wires, with the 1.1 tile in its GDS. The sources of 1.1 are
 the patches and scripts under ``eco/``, which make applies to a copy of the
 1.0 sources in ``build/1.1``.
+
+.. image:: images/siso_tile_1.1_eco.png
+   :width: 500
+   :alt: the area of the 1.1 tile ECO, with the three added cells and the wires of their nets
+
+Commands
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it does
+   * - ``make eco-tile``, ``make eco-top``
+     - the patched sources in ``build/1.1``, the ECO stage on the routed 1.0
+       tile, and both 1.1 levels to GDS and their views
+   * - ``make handoff-1.1``
+     - the hand-off views of 1.1 with their manifest, in
+       ``build/1.1/handoff``
+   * - ``make top-start-1.1``
+     - the routed 1.0 top's DEF as a database, the 1.1 top's ``[frozen]``
+       start
+   * - ``make eco-bench``, ``make eco-cases-check``
+     - the 13 runs of the 1.1 bench, and the 1.1 case files against their
+       generator
 
 Status
 ~~~~~~
@@ -266,7 +384,7 @@ Known limits of 1.1
 - The top's ``[frozen]`` start is the 1.0 top's DEF read into a database
   (``make top-start-1.1``), not the DEF itself, for the reason above.
 - The sign-off bench holds 12 runs, so the 1.1 bench runs the extremes
-  frames inside ``test=saturation``.
+  frames inside ``test=saturation``. ``make eco-bench`` runs all 13.
 - The limits of 1.0 below hold for 1.1 too.
 
 Release 1.0
@@ -275,6 +393,10 @@ Release 1.0
 Release 1.0 is the first hand-off of the detector to chip integration: the
 block ``siso_top`` with its eight ``siso_tile`` copies at W = 24, on the fixed
 outlines of 414.990 x 249.480 um (block) and 92.286 x 63.720 um (tile).
+
+.. image:: images/siso_top.png
+   :width: 600
+   :alt: routed siso_top with its eight tiles, the south-band SRAMs and the spine
 
 Status
 ~~~~~~
