@@ -269,7 +269,9 @@ Verdicts::
     grade-frame-broken: the check fails on the moved SRAM, as it must
 
 ``make handoff-2.0`` built 21 files and the manifest in
-``build/2.0/handoff``. The clone stayed clean.
+``build/2.0/handoff``. The clone stayed clean. CI (``make ci`` from
+``.ci/run``, with an empty HOME) passed on a clean clone of commit 924cfaf:
+17 passed, 0 failed, in 15 minutes.
 
 Figures of the grade, from this run:
 

@@ -393,7 +393,10 @@ build folder and ``THREADS=8``, ``SIGNOFF_JOBS=7``:
 Clone A was fast-forwarded from commit 9be6981 to e0864ea at 01:21, before
 any 2.1 step ran. The two commits between them change documents and the
 power row of ``siso_top_2.1`` in ``runs/signoff.csv``, which no build stage
-reads. Memory in use peaked at 27 GB with two sign-offs side by side.
+reads. Memory in use peaked at 27 GB with two sign-offs side by side. CI
+(``.ci/run``, empty HOME) passed on a clean clone of commit 02f6e38, which
+holds every 2.1 source: 22 passed, 0 failed, in 18 minutes beside two
+sign-off runs.
 
 Verdicts and project checks:
 
