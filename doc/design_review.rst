@@ -583,3 +583,62 @@ of every release in one clone of commit c640e77 (``runs/release-2.2.rst``).
        ``recovery/flow``.
      - A rebuild of 1.0 to 2.1 from empty with these scripts repeated all
        17 sums of ``runs/release.sha256`` (``make release-sums``)
+
+Release 3.0: a lower block
+--------------------------
+
+Release 3.0 puts the 2.2 function and the signed-off 2.2 tile into a lower
+top with the three boundary SRAMs in the south band. One review round, made
+apart from the writing of its plan, found L1 to L3. The figures in the last
+column come from the 3.0 floorplan trial and layout (``runs/release-3.0.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The die is whole 0.27 um rows between two 1.08 um core margins, so
+       the tallest die within 96,000 um2 is 848 rows, 231.12 um. The plan's
+       heights (55 + 2 + 132.3 + 3 + 39 um) came to 231.3 um, which rounds up
+       to 849 rows and 96,025 um2.
+     - medium
+     - The band is its exact 54.8 um (46.8 um macros over the 8.0 um port
+       strip), and the spine and top margin together take at most 42.0 um
+       (39.0 and 3.0 um). The 3.0 settings fix the outline at
+       414.990 x 231.120 um, and the floorplan stops if the heights give
+       another.
+     - The floorplan report of the trial and of the routed 3.0 top
+       (848 rows, 95,912 um2), and the exact-outline goal of the 3.0 sign-off
+   * - L2
+     - The top's own ``clk`` chains hold 849 to 851 flops. A register stage at
+       both ends of the band-to-spine path adds 1,280 to 2,560 flops and
+       takes the chains past 1,000. A write register beside a macro has
+       25 to 35 ps from clock to output at FF against the macro's 50 ps hold
+       plus 8 ps uncertainty.
+     - medium
+     - No stage was added, because the placed timing of the trial showed no
+       need: at placement the boundary reads keep 232.6 ps of setup at SS and
+       the writes 178.3 ps. The top RTL is 2.2's, and the writes come from
+       the spine's pending and hold registers as before.
+     - ``make lower-boundary-paths`` at placement, clock tree and the routed
+       top (worst read +195.0 ps, write +102.2 ps at SS, hold +16.8 ps at
+       FF), and the chains of 851/851/851/851/851/851/849 flops in the
+       floorplan check and the scan simulation
+   * - L3
+     - The floorplan script derived the band and spine heights from the
+       macros and placed the three 64x256 in a block inside the spine, so a
+       settings file could not move them, and an edit in place would move
+       the ``final.def`` of every earlier top.
+     - medium
+     - ``BOUNDARY_SRAM_REGION`` (default ``spine``) selects the region, with
+       ``SPINE_HEIGHT``, ``BOUNDARY_SRAM_ORIENT`` and
+       ``BOUNDARY_SRAM_BACK_GAP`` for the band. The clock trunk ends at the
+       die's middle when the spine holds no SRAM. The floorplan check holds
+       the macros to the region that the settings give.
+     - A rebuild of 1.0 to 2.2 from empty that repeats all 23 sums
+       (``make release-sums``, the release run)

@@ -303,7 +303,7 @@ Releases
 
 The ports and registers above hold for every release, with the differences
 below. Release 1.0 gives extrinsic LLRs from -32 to 31, and every later
-release clips them at -31. Releases 2.0 to 2.2 run ``clk`` at 1.000 ns. The
+release clips them at -31. Releases 2.0 to 3.0 run ``clk`` at 1.000 ns. The
 latency is that of a step at a tile's inputs to its extrinsic beat at the
 tile's outputs, with W = 24; the top adds the same cycles in every release.
 
@@ -346,6 +346,12 @@ tile's outputs, with W = 24; the top adds the same cycles in every release.
      - away from zero
      - 0x0000_0201
      - 2W + 8 = 56 cycles
+   * - 3.0
+     - 1.000 ns
+     - -31 to 31
+     - away from zero
+     - 0x0000_0201
+     - 2W + 8 = 56 cycles
 
 Within a release the latency is fixed, and a user that follows the valid and
 ready handshakes sees no difference between releases of one function version
@@ -375,3 +381,13 @@ of 2.0. Its BMU has four register stages again, so every extrinsic beat and
 every boundary metric between the tiles comes one cycle earlier than in 2.1,
 with the same values and order.
 
+Release 3.0
+~~~~~~~~~~~
+
+Release 3.0 computes exactly what 2.2 computes, with the same latency, stall
+latency, clocks, port timing, registers and ID. It is a lower block of
+414.990 x 231.120 um for another chip slot. Every south pin keeps its x,
+layer and order, so the south edge table holds unchanged, and the west pins
+keep their order between the tile rows (124.9 to 159.7 um). It is not a
+drop-in for 2.2 at chip level, because its height and west pin places
+differ.

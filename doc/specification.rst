@@ -970,3 +970,97 @@ What differs from 2.1:
   branch has leaves of its own.
 - Power at TT on the workload is given in the README, with the split by
   unit in the release record.
+
+Release 3.0
+-----------
+
+Release 3.0 is a lower block for the next chip, whose floorplan keeps the
+front end and the LDPC decoder column below the detector and gives it a slot
+of at most 96,000 um2. Its function, register map, ID (0x0000_0201, the
+function version), latency (2W + 8) and stall latency are 2.2's, and the
+tile is the signed-off 2.2 tile, reused as a hard macro from the 2.2 stages
+without a rebuild. Its top RTL is 2.2's with no change: no register was
+added, so the top synthesizes to 2.2's netlist. It is not a drop-in for
+2.2, because the height, the west pins and the SRAM places change.
+
+Floorplan of 3.0
+~~~~~~~~~~~~~~~~
+
+The three boundary SRAMs (64x256) move from the spine into the south band,
+into the three gaps between the four pairs of 256x64. Each gap lies below a
+channel between two tile columns, so the read data leave the macro
+northwards over the lower tile row on M7 to the spine, and the write data come
+back the same way. Each boundary macro is placed in R0 with its pin edge west,
+4.0 um from the pair to its east, which leaves a strip of about 13 um beside
+its pins for the band's buffers. The 256x64 stay at their x and are raised to
+top-align with the boundary macros. The spine keeps the sequencer, the
+scatter and gather registers, the final forward metrics, the spine stages and
+AHB-Lite with its crossings, and no macro.
+
+The height is whole rows of 0.27 um between two 1.08 um core margins. The
+band is 54.8 um (46.8 um macros over the 8.0 um port strip), then a 2.0 um
+gap, the two rows of the 2.2 tile (66.150 um each), a 39.0 um spine and a
+3.0 um top margin. The sum, 231.1 um, rounds up to 848 rows, which gives
+414.990 x 231.120 um (95,912 um2, 1.80:1), the tallest outline within
+96,000 um2. The spine's height comes from its wires: the middle cut of the
+routed 3.0 top is crossed by 767 horizontal wires on M2, M4 and M6, against
+about 2,400 tracks on those layers in the 38.88 um between the rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - 2.2, y (um)
+     - 3.0, y (um)
+   * - south band
+     - 0 to 50.1
+     - 0 to 54.9 (boundary SRAMs at 8.1 to 54.9)
+   * - lower tile row
+     - 52.1 to 118.3
+     - 56.7 to 122.9
+   * - spine
+     - 118.3 to 177.4 (SRAMs at 126.4 to 173.2)
+     - 122.9 to 161.7
+   * - upper tile row
+     - 177.4 to 243.5
+     - 161.7 to 227.9
+   * - top margin
+     - 243.5 to 249.5
+     - 227.9 to 231.1
+
+Pins of 3.0:
+
+- South edge: every pin at 1.0's x, on M5, in the same order, checked against
+  1.0's committed frame. The south edge table (``doc/south_pins.rst``) holds
+  for 3.0 unchanged.
+- West edge: the same pins in the same order, on M4 and M6, spread over the
+  new spine between the tile rows (124.9 to 159.7 um).
+
+The block outline of 3.0 is a goal of its own sign-off configuration
+(95,912 to 95,913 um2), beside the locked ceiling.
+
+Boundary schedule of 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The schedule is 2.2's. The read of word j + 1 and the write of each tile's
+``bnd_out`` take the same cycles, with no register beside a macro: the
+macro's read data reach ``bnd_in`` over about 110 um of buffered wire, and
+the writes come from the spine's pending and hold registers. On the routed
+3.0 top the worst read path keeps 195.0 ps of setup at SS and the worst
+write 102.2 ps, and hold at FF keeps 16.8 ps (``make lower-boundary-paths``).
+Because no register was added, the top's own chains 40 to 46 hold 849 to 851
+flops, as in 2.2, and the read-write hazards of 2.2 are unchanged. The
+boundary macros' clock pins hang on the register tree, each balanced to the
+mean of its own registers, as the other SRAMs are.
+
+What differs from 2.2:
+
+- The outline is 414.990 x 231.120 um (2.2: 414.990 x 249.480 um).
+- The three boundary SRAMs lie in the south band, and the spine holds no macro.
+- The west pins lie between the new tile rows.
+- The tiles keep their x, their 104.220 um pitch and their orientations, and
+  move in y with the rows.
+- The M8 and M9 grid and the bump points follow the new height (8 x 4
+  bumps a rail).
+- The 20 spare groups of the top are placed again at the sequencer, the AHB
+  register file and the output path.
