@@ -7,6 +7,31 @@ set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# PLACEMENT REGIONS
+# A release may fence registers into a region by name, so that each gated
+# clock branch stays compact. Each entry is a name, a box in um and a list of
+# regular expressions for instance names. A region is closed to every other
+# cell.
+foreach {region_name box patterns} $PLACE_REGIONS {
+  set region [odb::dbRegion_create $block $region_name]
+  odb::dbBox_create $region {*}[lmap value $box { expr {round($value * $dbu)} }]
+  set group [odb::dbGroup_create $region $region_name]
+  set members 0
+  foreach inst [$block getInsts] {
+    foreach pattern $patterns {
+      if {[regexp -- $pattern [$inst getName]]} {
+        $group addInst $inst
+        incr members
+        break
+      }
+    }
+  }
+  if {!$members} {
+    error "place: region $region_name holds no instance"
+  }
+  puts "place: region $region_name holds $members instances"
+}
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $PLACE_DENSITY
 

@@ -28,6 +28,7 @@ set SPINE_HEIGHT {}
 set PLACE_DENSITY 0.6
 # Hold the nets between the ports and their buffers through every repair.
 set KEEP_PORT_NETS 0
+set PLACE_REGIONS {}
 
 # ROUTING
 set MIN_ROUTING_LAYER M2

@@ -14,15 +14,33 @@ set SPINE_HEIGHT 39.0
 set TOP_MARGIN 3.0
 set DIE_AREA {0 0 414.990 231.120}
 
+# PLACEMENT
+# The boundary unit's registers for each tile go into a strip of the spine
+# beside that tile's pins: its read captures and the pending and hold
+# registers of its writes. Left free, they spread between the band and the
+# spine, and their gated clock branches grow deep enough to lift the flat
+# skew at SS from 82.9 to 94.6 ps.
+set PLACE_REGIONS {
+    boundary_tile0 {5.040 122.85 97.326 129.33} {{^u_boundary\.g_tile\\?\[0\\?\]\.}}
+    boundary_tile1 {109.248 122.85 201.534 129.33} {{^u_boundary\.g_tile\\?\[1\\?\]\.}}
+    boundary_tile2 {213.504 122.85 305.790 129.33} {{^u_boundary\.g_tile\\?\[2\\?\]\.}}
+    boundary_tile3 {317.712 122.85 409.998 129.33} {{^u_boundary\.g_tile\\?\[3\\?\]\.}}
+    boundary_tile4 {5.040 155.25 97.326 161.73} {{^u_boundary\.g_tile\\?\[4\\?\]\.}}
+    boundary_tile5 {109.248 155.25 201.534 161.73} {{^u_boundary\.g_tile\\?\[5\\?\]\.}}
+    boundary_tile6 {213.504 155.25 305.790 161.73} {{^u_boundary\.g_tile\\?\[6\\?\]\.}}
+    boundary_tile7 {317.712 155.25 409.998 161.73} {{^u_boundary\.g_tile\\?\[7\\?\]\.}}
+}
+
 # PINS
 # The west pins face the new spine, between the tile rows.
 unset -nocomplain WEST_PIN_SPAN
 
 # SPARE CELLS
 # Twenty groups at the sequencer and its launch logic, the AHB register file
-# and the output path, as in 2.2, moved with the floorplan.
+# and the output path, as in 2.2, moved with the floorplan and kept out of
+# the boundary strips.
 set SPARE_POINTS {
-    {12 128} {32 128} {45 134} {12 142} {32 142} {12 156} {30 156} {188 45}
+    {12 131} {32 131} {45 136} {12 142} {32 142} {12 152} {30 152} {188 45}
     {8 140} {28 140} {28 150} {45 145}
     {85 40} {150 47} {188 30} {215 5} {255 47} {292 40} {360 30} {362 47}
 }
