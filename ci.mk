@@ -158,7 +158,7 @@ ci-floorplan-top: ci-abstract-tile ci-synth-top
 	timeout 1800 $(GRADE_MAKE) -o tile-views floorplan-top TILE_LEF=$(GRADE_EARLY_LEF) TILE_LIB=$(GRADE_EARLY_LIB)
 	python3 scripts/check_floorplan.py --level siso_top --def $(TOP_FLOORPLAN) \
 	    --settings flow/siso_top/settings.tcl --settings grade/flow/siso_top.tcl \
-	    --lef $(GRADE_EARLY_LEF) --rules pin_sides,pin_order,tile_rows,channels,sram_pairs,routing_layers
+	    --lef $(GRADE_EARLY_LEF) --rules pin_sides,pin_order,tile_rows,channels,sram_pairs,boundary_srams,routing_layers
 	python3 scripts/compare_placement.py --start $(GRADE_FRAME) --new $(TOP_FLOORPLAN) --macros 'fakeram*'
 	$(ci_passed)
 

@@ -25,6 +25,9 @@ HANDSHAKES = r"(smp|apr|ext)_(valid|ready|slot|pass)"
 SUBBLOCKS = 8
 TILE_MASTER = "siso_tile"
 PAIRED_SRAM = "fakeram_256x64"
+BOUNDARY_SRAM = "fakeram7_64x256"
+BOUNDARY_SRAMS = 3
+PLACE_SLACK_UM = 0.001
 
 BUFFER = re.compile(r"(BUF|INV|HB\d|CKINV)")
 
@@ -215,6 +218,54 @@ class Floorplan:
                 problems.append(f"{left.name} pins {sides[0]}, {right.name} pins {sides[1]}")
         return not problems, "; ".join(problems) or "four pairs with their pin edges facing"
 
+    def boundary_srams(self):
+        region = self.settings.get("BOUNDARY_SRAM_REGION") or "spine"
+        boxes = sorted((outline(part, master), part.name) for part, master in self.macros() if master.name == BOUNDARY_SRAM)
+        if len(boxes) != BOUNDARY_SRAMS:
+            return False, f"{len(boxes)} placed {BOUNDARY_SRAM}, expected {BOUNDARY_SRAMS}"
+        tiles = sorted((outline(part, master) for part, master in self.macros() if master.name == TILE_MASTER), key=lambda box: box[1])
+        if len(tiles) != 8:
+            return None, f"{len(tiles)} placed {TILE_MASTER}, so the tile rows are not known"
+        lower, upper = tiles[:4], tiles[4:]
+        x0, y0, x1, y1 = self.design.die
+        problems = []
+        if region == "spine":
+            floor, ceiling = max(box[3] for box in lower), min(box[1] for box in upper)
+            for (a0, b0, a1, b1), name in boxes:
+                if b0 < floor - PLACE_SLACK_UM or b1 > ceiling + PLACE_SLACK_UM or a0 < x0 or a1 > x1:
+                    problems.append(f"{name} at y = {b0:.3f} to {b1:.3f} um, outside the spine")
+            where = f"in the spine, y = {floor:.3f} to {ceiling:.3f} um"
+        elif region == "band":
+            floor = min(box[1] for box in lower)
+            pairs = sorted(outline(part, master) for part, master in self.macros() if master.name == PAIRED_SRAM)
+            if len(pairs) != 8:
+                return None, f"{len(pairs)} placed {PAIRED_SRAM}, so the gaps of the band are not known"
+            gaps = [(max(pairs[2 * pair][2], pairs[2 * pair + 1][2]), min(pairs[2 * pair + 2][0], pairs[2 * pair + 3][0]))
+                    for pair in range(3)]
+            held = [[] for _ in gaps]
+            for (a0, b0, a1, b1), name in boxes:
+                if b1 > floor + PLACE_SLACK_UM or b0 < y0:
+                    problems.append(f"{name} at y = {b0:.3f} to {b1:.3f} um, not below the lower tile row at {floor:.3f}")
+                gap = next((index for index, (west, east) in enumerate(gaps)
+                            if a0 >= west - PLACE_SLACK_UM and a1 <= east + PLACE_SLACK_UM), None)
+                if gap is None:
+                    problems.append(f"{name} at x = {a0:.3f} to {a1:.3f} um, in no gap between two pairs")
+                else:
+                    held[gap].append(name)
+            for index, names in enumerate(held):
+                if len(names) != 1:
+                    problems.append(f"gap {index} ({gaps[index][0]:.3f} to {gaps[index][1]:.3f} um) holds {len(names)}")
+            where = "in the three gaps of the south band, one each"
+        else:
+            return False, f"BOUNDARY_SRAM_REGION is '{region}', not spine or band"
+        others = [(outline(part, master), part.name) for part, master in self.macros()]
+        for (a0, b0, a1, b1), name in boxes:
+            hit = [other for (c0, d0, c1, d1), other in others if other != name
+                   and a0 < c1 - PLACE_SLACK_UM and a1 > c0 + PLACE_SLACK_UM and b0 < d1 - PLACE_SLACK_UM and b1 > d0 + PLACE_SLACK_UM]
+            if hit:
+                problems.append(f"{name} overlaps {listing(hit, 2)}")
+        return not problems, "; ".join(problems) or f"{len(boxes)} {BOUNDARY_SRAM} {where}"
+
     def halos(self):
         text = self.settings.get("MACRO_PLACE_HALO") or self.settings.get("macro_halo", "")
         values = [float(value) for value in text.split()] if re.fullmatch(r"[\d. ]+", text) else []
@@ -388,6 +439,7 @@ RULES = {
         "tile_rows": lambda plan: plan.tile_rows(),
         "channels": lambda plan: plan.channels(),
         "sram_pairs": lambda plan: plan.sram_pairs(),
+        "boundary_srams": lambda plan: plan.boundary_srams(),
         "halos": lambda plan: plan.halos(),
         "scan_chains": lambda plan: plan.top_chains(),
         "routing_layers": lambda plan: plan.routing_layers("siso_top"),

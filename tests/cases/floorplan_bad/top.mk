@@ -2,5 +2,6 @@
 export DESIGN_NAME = siso_top
 export PLATFORM = asap7
 export MACRO_PLACE_HALO = 2 2
+export BOUNDARY_SRAM_REGION = band
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M8
