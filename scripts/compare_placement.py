@@ -36,6 +36,63 @@ def read_def(path):
     return int(units[1]), die[1].split(), places, pin_shapes
 
 
+# Offsets of a pin shape under each DEF orientation of its pin
+TURNS = {"N": lambda x, y: (x, y), "S": lambda x, y: (-x, -y), "W": lambda x, y: (-y, x), "E": lambda x, y: (y, -x),
+         "FN": lambda x, y: (-x, y), "FS": lambda x, y: (x, -y), "FW": lambda x, y: (y, x), "FE": lambda x, y: (-y, -x)}
+
+
+def south_pins(die, pin_shapes):
+    """Pins with a shape on the die's south edge, west to east, as (name, x, shapes across the edge)."""
+    bottom = min(int(value) for value in die[2::4])
+    found = []
+    for name, (layers, place) in pin_shapes.items():
+        if not place:
+            continue
+        x, y, orient = int(place[0]), int(place[1]), place[2]
+        shapes = []
+        for layer, *corners in layers:
+            points = [TURNS[orient](int(corners[index]), int(corners[index + 1])) for index in (0, 2)]
+            x0, x1 = sorted(x + point[0] for point in points)
+            if min(y + point[1] for point in points) == bottom:
+                shapes.append((layer, x0, x1))
+        if shapes:
+            found.append((name, x, tuple(sorted(shapes))))
+    return sorted(found, key=lambda pin: (pin[1], pin[0]))
+
+
+def shown(x, shapes):
+    return f"x = {x} (" + ", ".join(f"{layer} {x0} to {x1}" for layer, x0, x1 in shapes) + ")"
+
+
+def compare_south(start, new):
+    """Problems of a new top against the die width and south pins of the start."""
+    start_units, start_die, _, start_pins = start
+    new_units, new_die, _, new_pins = new
+    problems = []
+    if start_units != new_units:
+        problems.append(f"units {new_units}, earlier {start_units}")
+    span = lambda die: (min(int(value) for value in die[1::4]), max(int(value) for value in die[1::4]))
+    if span(start_die) != span(new_die):
+        problems.append(f"die spans x = {span(new_die)[0]} to {span(new_die)[1]}, earlier {span(start_die)[0]} to {span(start_die)[1]}")
+    earlier, now = south_pins(start_die, start_pins), south_pins(new_die, new_pins)
+    if not earlier:
+        problems.append("no pin on the south edge of the start")
+    placed = {name: (x, shapes) for name, x, shapes in now}
+    for name, x, shapes in earlier:
+        if name not in placed:
+            problems.append(f"pin {name} is not on the south edge")
+        elif placed[name] != (x, shapes):
+            problems.append(f"pin {name} at {shown(*placed[name])}, earlier at {shown(x, shapes)}")
+    kept = {name for name, _, _ in earlier}
+    added = [name for name, _, _ in now if name not in kept]
+    if added:
+        problems.append(f"{len(added)} other pins on the south edge: {', '.join(added[:6])}")
+    order = [name for name, _, _ in now if name in kept]
+    if order != [name for name, _, _ in earlier if name in placed]:
+        problems.append("the south pins are in another order")
+    return problems, len(earlier)
+
+
 def write_frame(path, out, patterns):
     """Write the start's outline, pins and the macros of the patterns alone, as a small DEF."""
     text = open(path).read()
@@ -58,7 +115,24 @@ def main():
     parser.add_argument("--new", help="DEF of the new layout")
     parser.add_argument("--macros", action="append", default=[], help="master pattern of macros that must not move")
     parser.add_argument("--frame", help="write the start's outline, pins and macros to this DEF instead of comparing")
+    parser.add_argument("--south-edge", action="store_true",
+                        help="hold only the die width and the south pins (x, layer, order, no others) to the start")
     args = parser.parse_args()
+
+    if args.south_edge:
+        if args.frame or args.macros or not args.new:
+            parser.error("--south-edge takes --start and --new alone")
+        try:
+            problems, pins = compare_south(read_def(args.start), read_def(args.new))
+        except (OSError, ValueError, KeyError) as error:
+            print(f"compare_placement: {error}")
+            return 1
+        for problem in problems[:20]:
+            print(f"FAIL  {problem}")
+        if len(problems) > 20:
+            print(f"FAIL  {len(problems) - 20} more")
+        print(f"compare_placement: the die width and {pins} south pins compared, {len(problems)} differences")
+        return 1 if problems else 0
 
     if args.frame:
         write_frame(args.start, args.frame, args.macros)
