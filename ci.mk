@@ -3,7 +3,7 @@ THREADS ?= 4
 BUILD ?= build
 CI_DIR = $(BUILD)/ci
 CI_SOURCE_STEPS = signoff-tile signoff-top signoff-tile-1.1 signoff-top-1.1 cases-1.1 signoff-tile-2.0 signoff-top-2.0 \
-    signoff-tile-2.1 signoff-top-2.1 cases-2.1 signoff-tile-2.2 signoff-top-2.2 tile-unit sequencer-unit
+    signoff-tile-2.1 signoff-top-2.1 cases-2.1 signoff-tile-2.2 signoff-top-2.2 signoff-top-3.0 tile-unit sequencer-unit
 CI_FLOW_STEPS = place-tile equivalence-tile early-tile synth-top early-top floorplan-tile abstract-tile \
     floorplan-top slvt-share target-checks
 CI_STEPS = $(CI_SOURCE_STEPS) $(CI_FLOW_STEPS)
@@ -15,23 +15,38 @@ TOP_SYNTH = $(GRADE_BUILD)/siso_top/synth/netlist.v
 TOP_FLOORPLAN = $(GRADE_BUILD)/siso_top/pdn.def
 ci_passed = @touch $(CI_DIR)/passed/$(patsubst ci-%,%,$@)
 
-.PHONY: ci $(addprefix ci-,$(CI_STEPS)) check-targets-bad
+# SCHEDULE
+# The 2.2 source checks set the length of the run (17 and 12 minutes, most of
+# it in mutants), so they take the first two of the three source slots and
+# the other source steps share the third until the 2.2 tile is done. The flow
+# steps share stamps and so run one at a time, in a make of their own.
+CI_SOURCE_JOBS = 3
+CI_SOURCE_FIRST = signoff-top-2.2 signoff-tile-2.2
+CI_SOURCE_ORDER = $(CI_SOURCE_FIRST) $(filter-out $(CI_SOURCE_FIRST),$(CI_SOURCE_STEPS))
+
+.PHONY: ci ci-source-steps $(addprefix ci-,$(CI_STEPS)) check-targets-bad
 
 # Every step runs under make -k, so a failed step stops only those that
-# depend on it, and these count as failed too. The source checks run two at a
-# time beside the flow, whose steps share stamps and so run one at a time.
+# depend on it, and these count as failed too. Each passed step shows the
+# minutes and seconds from the start at which it finished.
 ci:
-	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)/passed
-	-@$(MAKE) --no-print-directory -k -j 2 $(addprefix ci-,$(CI_SOURCE_STEPS)) & \
+	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)/passed && date +%s > $(CI_DIR)/start
+	-@$(MAKE) --no-print-directory -k -j $(CI_SOURCE_JOBS) ci-source-steps & \
 	$(MAKE) --no-print-directory -k $(addprefix ci-,$(CI_FLOW_STEPS)); \
 	wait
-	@passed=0; failed=0; \
+	@passed=0; failed=0; start=$$(cat $(CI_DIR)/start); \
 	for step in $(CI_STEPS); do \
-	    if [ -e $(CI_DIR)/passed/$$step ]; then echo "PASS  $$step"; passed=$$((passed + 1)); \
+	    if [ -e $(CI_DIR)/passed/$$step ]; then \
+	        done_at=$$(( $$(stat -c %Y $(CI_DIR)/passed/$$step) - start )); \
+	        printf 'PASS  %-18s %3d:%02d\n' $$step $$((done_at / 60)) $$((done_at % 60)); passed=$$((passed + 1)); \
 	    else echo "FAIL  $$step"; failed=$$((failed + 1)); fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# The 2.2 sources are copied before any step starts, since make -j would
+# otherwise give the free slots to the steps that wait for no copy.
+ci-source-steps: ci-recovery-sources .WAIT $(addprefix ci-,$(CI_SOURCE_ORDER))
 
 # SOURCES
 ci-signoff-tile:
@@ -105,6 +120,16 @@ ci-signoff-top-2.2: ci-recovery-sources
 ci-recovery-sources:
 	$(MAKE) --no-print-directory recovery-sources
 
+# RELEASE 3.0 SOURCES
+# The 3.0 top's bench, on the 2.2 sources and the 3.0 patches.
+ci-signoff-top-3.0: ci-lower-sources
+	signoff run signoff/siso_top_3.0.toml --only $(SIGNOFF_SOURCE_CHECKS) -j $(THREADS) --out $(CI_DIR)/signoff/siso_top_3.0
+	$(ci_passed)
+
+.PHONY: ci-lower-sources
+ci-lower-sources:
+	$(MAKE) --no-print-directory lower-sources
+
 # TILE UNIT BENCH, W = 24, on every release, and a broken run
 ci-tile-unit: ci-eco-sources ci-grade-sources ci-spin-sources ci-recovery-sources
 	$(MAKE) --no-print-directory tile-unit tile-unit-broken UNIT_WINDOWS=24
@@ -166,7 +191,7 @@ ci-slvt-share: ci-place-tile ci-synth-top
 	python3 scripts/check_vt_share.py --tile $(TILE_PLACED) --top $(TOP_SYNTH)
 	$(ci_passed)
 
-ci-target-checks: check-targets-bad grade-frame-broken
+ci-target-checks: check-targets-bad grade-frame-broken lower-frame-broken
 	$(ci_passed)
 
 # EARLY TILE ABSTRACT
