@@ -19,10 +19,12 @@ ci_passed = @touch $(CI_DIR)/passed/$(patsubst ci-%,%,$@)
 # The 2.2 source checks set the length of the run (17 and 12 minutes, most of
 # it in mutants), so they take the first two of the three source slots and
 # the other source steps share the third until the 2.2 tile is done. The flow
-# steps share stamps and so run one at a time, in a make of their own.
+# steps share stamps and so run one at a time, in a make of their own, which
+# then runs the 3.0 bench, since the flow is done within 7 minutes.
 CI_SOURCE_JOBS = 3
 CI_SOURCE_FIRST = signoff-top-2.2 signoff-tile-2.2
-CI_SOURCE_ORDER = $(CI_SOURCE_FIRST) $(filter-out $(CI_SOURCE_FIRST),$(CI_SOURCE_STEPS))
+CI_FLOW_TAIL = signoff-top-3.0
+CI_SOURCE_ORDER = $(CI_SOURCE_FIRST) $(filter-out $(CI_SOURCE_FIRST) $(CI_FLOW_TAIL),$(CI_SOURCE_STEPS))
 
 .PHONY: ci ci-source-steps $(addprefix ci-,$(CI_STEPS)) check-targets-bad
 
@@ -32,7 +34,7 @@ CI_SOURCE_ORDER = $(CI_SOURCE_FIRST) $(filter-out $(CI_SOURCE_FIRST),$(CI_SOURCE
 ci:
 	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)/passed && date +%s > $(CI_DIR)/start
 	-@$(MAKE) --no-print-directory -k -j $(CI_SOURCE_JOBS) ci-source-steps & \
-	$(MAKE) --no-print-directory -k $(addprefix ci-,$(CI_FLOW_STEPS)); \
+	$(MAKE) --no-print-directory -k $(addprefix ci-,$(CI_FLOW_STEPS) $(CI_FLOW_TAIL)); \
 	wait
 	@passed=0; failed=0; start=$$(cat $(CI_DIR)/start); \
 	for step in $(CI_STEPS); do \
