@@ -622,13 +622,14 @@ column come from the 3.0 floorplan trial and layout (``runs/release-3.0.rst``).
        plus 8 ps uncertainty.
      - medium
      - No stage was added, because the placed timing of the trial showed no
-       need: at placement the boundary reads keep 232.6 ps of setup at SS and
-       the writes 178.3 ps. The top RTL is 2.2's, and the writes come from
-       the spine's pending and hold registers as before.
-     - ``make lower-boundary-paths`` at placement, clock tree and the routed
-       top (worst read +195.0 ps, write +102.2 ps at SS, hold +16.8 ps at
-       FF), and the chains of 851/851/851/851/851/851/849 flops in the
-       floorplan check and the scan simulation
+       need: at placement in its first formulation the boundary reads keep
+       232.6 ps of setup at SS and the writes 178.3 ps. The top RTL is
+       2.2's, and the writes come from the spine's pending and hold
+       registers as before.
+     - ``make lower-boundary-paths`` at placement and on the routed top
+       of the release run (worst read +151.9 ps, write +84.5 ps at SS, hold
+       +46.9 ps at FF), and the chains of 851/851/851/851/851/851/849 flops
+       in the floorplan check and the scan simulation
    * - L3
      - The floorplan script derived the band and spine heights from the
        macros and placed the three 64x256 in a block inside the spine, so a

@@ -426,6 +426,39 @@ pins and SRAM places. The chip sees these differences from 2.1:
 Values and the ID register are 2.1's. The figures come from the views runs of
 each release (``build/2.*/siso_top/reports/views_summary_*.rpt``).
 
+Release 3.0 is the 2.2 function and the 2.2 tile in a lower block for the
+next chip, and ``make handoff-3.0`` builds its views into
+``build/3.0/handoff``; its tile views are the 2.2 tile's. It is not a drop-in
+for 2.2. The south edge is 1.0's (the same width, every south pin at its x,
+on M5, in the same order: ``make lower-frame``), and the supply pins, the
+scan ports, both modes, the clock periods and the port budgets are 2.2's.
+The chip sees these differences from 2.2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 2.2
+     - 3.0
+   * - outline (um)
+     - 414.990 x 249.480
+     - 414.990 x 231.120
+   * - west pins, in the same order
+     - y = 120.8 to 178.9 um, ``clk`` at 151.4 um
+     - y = 124.9 to 159.7 um, ``clk`` at 143.2 um
+   * - boundary SRAMs
+     - in the spine
+     - in the south band, between the pairs
+   * - ``clk`` insertion delay at SS, TT, FF
+     - 409.0, 307.3, 249.4 ps
+     - 402.7, 305.3, 250.2 ps
+   * - ``hclk`` insertion delay at SS, TT, FF
+     - 116.2, 86.8, 70.2 ps
+     - 114.1, 86.6, 70.8 ps
+
+Values, the ID register and the latency are 2.2's. The 3.0 figures come from
+``build/3.0/siso_top/reports/views_summary_*.rpt``.
+
 Estimates and gaps
 ------------------
 

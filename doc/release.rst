@@ -1,10 +1,121 @@
 Releases
 ========
 
-The block has five releases. Release 1.1 is the current 850 MHz part,
+The block has six releases. Release 1.1 is the current 850 MHz part,
 release 2.0 is its 1 GHz speed grade, release 2.1 is a metal-only change
-of the grade, and release 2.2 implements the 2.1 function again for less
-power.
+of the grade, release 2.2 implements the 2.1 function again for less
+power, and release 3.0 puts the 2.2 function and tile into a lower block
+for the next chip.
+
+Release 3.0
+-----------
+
+Release 3.0 is a lower block for the next chip: the 2.2 function and the
+signed-off 2.2 tile, reused as a hard macro, in a top of 414.990 x 231.120 um
+(95,912 um2, 1.80:1) with 1.0's south edge. Its values, register map, ID
+(0x0000_0201, the function version) and latency are 2.2's, and its top RTL is
+2.2's unchanged. It is not a drop-in for 2.2: the height, the west pins and
+the boundary SRAMs' places change (``doc/specification.rst``, Release 3.0).
+
+.. image:: images/siso_top_3.0.png
+   :width: 600
+   :alt: routed siso_top of release 3.0, with the boundary SRAMs in the gaps of the south band and no macro in the spine
+
+What differs from 2.2:
+
+- The three boundary SRAMs (64x256) lie in the gaps of the south band, below
+  the channels, and the spine holds only logic, 39.0 um high.
+- The boundary unit's per-tile registers are fenced into strips of the spine
+  beside each tile's pins.
+- The west pins lie between the new tile rows, in their 2.2 order; the south
+  pins are 1.0's.
+- The top's 20 spare groups are placed again for the new floorplan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 2.2
+     - 3.0
+   * - die, um (rows)
+     - 414.990 x 249.480 (916)
+     - 414.990 x 231.120 (848)
+   * - area, um2
+     - 103,532
+     - 95,912 (goal at most 96,000)
+   * - boundary SRAMs
+     - in the spine, 126.4 to 173.2 um
+     - in the band's three gaps, 8.1 to 54.9 um
+   * - spine height
+     - 59.13 um
+     - 38.88 um
+   * - wires across the spine's middle cut
+     - 847
+     - 708
+   * - global route overflow, first routes / final
+     - 39,488 / 0 tracks
+     - 15,241 / 0 tracks
+   * - worst boundary read, write setup at SS; hold at FF
+     - +272.6, +123.7 ps; +20.3 ps
+     - +151.9, +84.5 ps; +46.9 ps
+   * - top setup at SS, hold at FF (sign-off)
+     - +63.9, +8.9 ps
+     - +53.6, +5.6 ps
+   * - flat setup at SS, hold at FF, skew at SS
+     - +11.4, +7.2, 30.3 ps
+     - +11.4, +5.6, 35.7 ps
+   * - static IR drop, top grid
+     - 0.71%
+     - 1.20%
+   * - block power at TT on the workload
+     - 122.97 mW
+     - 123.67 mW (goal 125.0)
+
+Commands
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it does
+   * - ``make lower-top``, ``make handoff-3.0``
+     - the 3.0 sources in ``build/3.0``, the 2.2 tile (built by the 2.2
+       stages and checked against the six 2.2 sums), the 3.0 top from
+       synthesis to GDS and its views, and the hand-off
+   * - ``make lower-bench``
+     - the twelve runs of the sign-off bench on the 3.0 RTL
+   * - ``make signoff-3.0``
+     - the ``siso_tile_2.2`` sign-off, then ``siso_top_3.0``, then the
+       project's checks on 3.0 (flat timing, scan shift, reset simulation,
+       target checks, the south-edge frame check and the spare count)
+   * - ``make lower-frame``, ``make lower-frame-broken``
+     - the 3.0 top against 1.0's south edge, and the check's run on a frame
+       with one pin moved
+   * - ``make lower-boundary-paths``
+     - the boundary SRAMs' read and write paths at a stage
+       (``BOUNDARY_STAGE`` = place, cts or final)
+   * - ``make lower-pictures``
+     - the picture of the routed 3.0 top
+
+Status
+~~~~~~
+
+Release 3.0 is not yet signed off: its release run had not finished when
+this note was written (``runs/release-3.0.rst``).
+
+Known limits of 3.0
+~~~~~~~~~~~~~~~~~~~
+
+- The top's hold slack at FF is +5.6 ps, against +8.9 ps in 2.2, on the
+  hclk path from the west pin ``ahb_haddr[10]``; flat hold is the same path.
+- The block takes 0.70 mW more than 2.2, in the top's own instances; the rise
+  was not split by unit.
+- The trial's second formulation had 82.9 ps of flat skew at SS, the layout
+  as built 35.7 ps, with only the spare points moved; no run traced why.
+- The limits of 2.2 hold for 3.0 as well, with its tile: no BMU delay
+  simulation, tile hold +7.3 ps at FF, the surviving mutants, typical-only
+  SRAM views, sampled DRC windows, no metal fill and no dynamic IR.
 
 Release 2.2
 -----------

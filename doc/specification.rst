@@ -1003,8 +1003,18 @@ gap, the two rows of the 2.2 tile (66.150 um each), a 39.0 um spine and a
 3.0 um top margin. The sum, 231.1 um, rounds up to 848 rows, which gives
 414.990 x 231.120 um (95,912 um2, 1.80:1), the tallest outline within
 96,000 um2. The spine's height comes from its wires: the middle cut of the
-routed 3.0 top is crossed by 767 horizontal wires on M2, M4 and M6, against
-about 2,400 tracks on those layers in the 38.88 um between the rows.
+routed 3.0 top (x = 207.5 um) is crossed by 708 horizontal wires on M2, M4
+and M6, against about 2,400 tracks on those layers in the 38.88 um between
+the rows.
+
+The boundary unit's registers for each tile, its read captures and the
+pending and hold registers of its writes, are fenced into a strip of the
+spine 6.48 um high beside that tile's pins, over the tile's x: the lower
+tiles' strips at y = 122.85 to 129.33 um, the upper tiles' at 155.25 to
+161.73 um (``PLACE_REGIONS`` in ``lower/flow/siso_top.tcl``). Left free in
+the trial, they spread between the band and the spine and their gated clock
+branches lifted the flat skew at SS to 94.6 ps. The strips hold only those
+registers.
 
 .. list-table::
    :header-rows: 1
@@ -1046,8 +1056,9 @@ The schedule is 2.2's. The read of word j + 1 and the write of each tile's
 ``bnd_out`` take the same cycles, with no register beside a macro: the
 macro's read data reach ``bnd_in`` over about 110 um of buffered wire, and
 the writes come from the spine's pending and hold registers. On the routed
-3.0 top the worst read path keeps 195.0 ps of setup at SS and the worst
-write 102.2 ps, and hold at FF keeps 16.8 ps (``make lower-boundary-paths``).
+3.0 top the worst read path keeps 151.9 ps of setup at SS and the worst
+write 84.5 ps, and hold at FF keeps 46.9 ps (``make lower-boundary-paths
+BOUNDARY_STAGE=final``).
 Because no register was added, the top's own chains 40 to 46 hold 849 to 851
 flops, as in 2.2, and the read-write hazards of 2.2 are unchanged. The
 boundary macros' clock pins hang on the register tree, each balanced to the
@@ -1062,5 +1073,6 @@ What differs from 2.2:
   move in y with the rows.
 - The M8 and M9 grid and the bump points follow the new height (8 x 4
   bumps a rail).
+- The boundary unit's per-tile registers lie in fenced strips of the spine.
 - The 20 spare groups of the top are placed again at the sequencer, the AHB
-  register file and the output path.
+  register file and the output path, outside the strips.

@@ -393,3 +393,24 @@ this table.
      - 0
      - 2.2 tile 3,560.1, top 4,468.7
      - ``release-2.2.rst``
+   * - 3.0 floorplan trial, first formulation: 2.2 top RTL, boundary SRAMs
+       in the band, 848 rows
+     - top
+     - route, finish; flat timing (skew 94.6 ps at SS) and project checks
+     - +76.7
+     - 0
+     - +10.4
+     - 0
+     - 0
+     -
+     - ``release-3.0.rst``
+   * - 3.0 trial, second formulation: boundary registers fenced into strips
+     - top
+     - route, finish; flat timing (skew 82.9 ps at SS) and project checks
+     - +92.6
+     - 0
+     - +10.8
+     - 0
+     - 0
+     -
+     - ``release-3.0.rst``
