@@ -231,6 +231,10 @@ run's (below):
    compare_placement: the die width and 170 south pins compared, 0 differences
    140 spare gates and 40 tie cells in 20 groups, 40 spare nets, 0 gates used and 140 free
 
+The west pins have no check of their own. Read once from the release run's
+``final.def`` files, the 187 west pins of 3.0, taken from north to south,
+come in the same order as 2.2's; this reading is not a committed check.
+
 The flat setup path at SS is the 2.2 tile's own (+11.4 ps, as in 2.2). The
 worst flat hold at FF, +5.6 ps, is the hclk path from the port
 ``ahb_haddr[10]`` to ``u_ahb_regs.data_address_q[8]``, whose west pin moved
