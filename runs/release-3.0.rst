@@ -315,6 +315,8 @@ Left open
 - The drop of flat skew from the second formulation (82.9 ps) to the layout
   as built (35.7 ps), which differ only in the spare points, was not traced.
 - No congestion picture was made; the trials' layout pictures were not kept.
+- The west pins' order is held by the pin stage alone; it was read once
+  against 2.2's, and no committed check holds it.
 - Still open from 2.2, with the tile that 3.0 reuses: no delay simulation of
   a BMU (the 10% rule kept the four-stage form); the 2.2 top's own power
   0.23 mW above 2.1's; tile hold +7.3 ps at FF; the mutant survivors tile
