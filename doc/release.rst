@@ -101,8 +101,18 @@ Commands
 Status
 ~~~~~~
 
-Release 3.0 is not yet signed off: its release run had not finished when
-this note was written (``runs/release-3.0.rst``).
+Release 3.0 is commit 34d871c, with its top's sign-off figures recorded in
+1c87708, and it is signed off. In one clean clone with an empty build folder,
+``make -k -j 3 signoff RELEASE=1 THREADS=8 SIGNOFF_JOBS=6`` rebuilt every
+release from synthesis in 305 minutes (exit status 0) and gave SIGNOFF PASS
+under ``--release`` at ``siso_tile_2.2`` (29 passed) and then
+``siso_top_3.0`` (31 passed), with the locked goals met (95,912 um2 against
+96,000; 123.67 mW against 125.0 on the whole workload). Flat timing (setup
++11.4 ps at SS, hold +5.6 ps at FF, skew 35.7 ps), scan shift through all 48
+chains, the four-state reset simulation, every target check, the south-edge
+check against 1.0's frame and the spare count passed, and ``make
+handoff-3.0`` wrote the views. The same run signed off 1.0 to 2.2 again with
+their project checks and repeated all 23 sums (``runs/release-3.0.rst``).
 
 Known limits of 3.0
 ~~~~~~~~~~~~~~~~~~~

@@ -414,3 +414,16 @@ this table.
      - 0
      -
      - ``release-3.0.rst``
+   * - every release, ``make -k -j 3 signoff RELEASE=1``, commit 34d871c
+       (brought to 1c87708 before the 3.0 sign-off)
+     - 1.0, 1.1, 2.0, 2.1, 2.2 and 3.0, tile and top
+     - eleven sign-offs PASS (1.1 to 3.0 under ``--release``); project checks
+       of each release pass; all 23 sums repeated; 3.0 layouts equal the
+       working copies; ``make handoff-3.0`` passes
+     - 3.0 top +53.6
+     - 0
+     - 3.0 top +5.6
+     - 0
+     - 0
+     - 3.0 top 5,135.8
+     - ``release-3.0.rst``

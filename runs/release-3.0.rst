@@ -1,6 +1,12 @@
 Release 3.0, a lower block
 ==========================
 
+Release 3.0 (commit 34d871c, figures recorded in 1c87708) is signed off:
+its release run gave SIGNOFF PASS under ``--release`` at ``siso_top_3.0``
+(31 passed) after ``siso_tile_2.2`` (29 passed) in the same run, with the
+locked die-area and power goals met, every project check on 3.0 passed and
+all 23 sums of the earlier release runs repeated (Release run, below).
+
 Release 3.0 is the 2.2 function and the signed-off 2.2 tile in a lower top
 for the next chip: the same width and south edge, 414.990 x 231.120 um
 instead of 414.990 x 249.480 um. The three boundary SRAMs move from the spine
@@ -206,10 +212,10 @@ the grade's, 2.2's and 3.0's settings. Synthesis gives 2.2's netlist
 Checks on 3.0
 -------------
 
-Run with ``make project-checks-3.0 lower-checks THREADS=8`` on a copy of
-the release run's ``build/2.2`` and ``build/3.0`` made at 18:40, whose
+Run first with ``make project-checks-3.0 lower-checks THREADS=8`` on a copy
+of the release run's ``build/2.2`` and ``build/3.0`` made at 18:40, whose
 ``final.def``, ``final.gds`` and netlists have the same sums as the release
-run's (below):
+run's (below). The release run's own checks printed the same lines:
 
 .. code-block:: text
 
@@ -299,9 +305,70 @@ instances: the top's cell area grew by 667 um2 (15%) and its routed wire by
 Release run
 -----------
 
-The release run of 3.0 had not finished when this record was written; its
-verdicts are not recorded here yet, and 3.0 is not signed off until they
-are.
+The release run is ``make -k -j 3 signoff RELEASE=1 THREADS=8
+SIGNOFF_JOBS=6`` in one clean clone of commit 34d871c with an empty build
+folder, then ``make handoff-3.0 THREADS=8``. It started at 18:19. At 20:46,
+before any 3.0 sign-off had started, the clone was brought to commit 1c87708,
+which adds only the 3.0 top's recorded figures to ``runs/signoff.csv``; no
+build input changed. ``make signoff`` ended at 23:24 with exit status 0
+(305 minutes), and ``make handoff-3.0`` wrote 21 files with their sizes and
+SHA-256 in the manifest, the tile's being the 2.2 tile's, and exited 0.
+Under ``-j 3`` the 850 MHz chain (1.0, 1.1) ran beside the 1 GHz one (2.0,
+2.1, 2.2), whose sign-offs follow each other, and the ``siso_top_2.2`` and
+``siso_top_3.0`` sign-offs ran side by side after ``siso_tile_2.2``.
+
+The verdict lines of the sign-off command, in the order they came:
+
+.. code-block:: text
+
+   SIGNOFF PASS siso_tile_1ghz: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS siso_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS siso_top_1ghz: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS siso_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS siso_tile_2.1: 30 passed; not applicable: macros, antenna, rebuilt, levels
+   SIGNOFF PASS siso_tile_1.1: 30 passed; not applicable: macros, antenna, rebuilt, levels
+   SIGNOFF PASS siso_top_2.1: 32 passed; not applicable: antenna, rebuilt
+   SIGNOFF PASS siso_top_1.1: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS siso_tile_2.2: 29 passed; not applicable: frozen, macros, antenna, rebuilt, levels
+   SIGNOFF PASS siso_top_3.0: 31 passed; not applicable: frozen, antenna, rebuilt
+   SIGNOFF PASS siso_top_2.2: 31 passed; not applicable: frozen, antenna, rebuilt
+
+Sign-off of 1.1 to 3.0 ran with ``--release``. The project's checks in the
+same run:
+
+.. code-block:: text
+
+   PASS  flat-timing, scan-sim, reset-sim, target-checks   (1.0, 1.1, 2.0, 2.1, 2.2, 3.0)
+   PASS  grade-checks, grade-frame, abstract-check-1.1, spin-checks, recovery-checks
+   PASS  lower-checks   (the 2.2 tile's three sums, lower-frame, the spare count)
+   PASS  release-sums   (all 23 lines of runs/release.sha256 and runs/release-2.2.sha256: OK)
+
+The 3.0 top's figures in this run equal those recorded from the working runs
+(``runs/signoff.csv``): setup +53.6 ps at SS, hold +5.6 ps at FF,
+123.67 mW on the whole workload, IR drop 1.20%. The layouts equal
+the working copies', whose figures are given above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File of ``build/3.0``
+     - SHA-256, first 16 digits
+   * - ``siso_top/synth/netlist.v``
+     - c047ce132ce74f9d (2.2's)
+   * - ``siso_top/final.def``
+     - 98bb21a2db4cee4b
+   * - ``siso_top/final.gds``
+     - ec05d456c207f767
+
+Memory in use on the machine, sampled every 30 s, peaked at 33.3 GB (19:17),
+while a working sign-off and a CI run ran beside the release run.
+
+CI
+--
+
+``.ci/run`` with an empty ``HOME`` passed on clean clones of commit 34d871c
+(25 passed, 0 failed, 1,082 s) and of commit 8a0f35f (25 passed, 1,131 s),
+each beside the release run.
 
 Left open
 ---------
