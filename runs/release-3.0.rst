@@ -368,7 +368,8 @@ CI
 
 ``.ci/run`` with an empty ``HOME`` passed on clean clones of commit 34d871c
 (25 passed, 0 failed, 1,082 s) and of commit 8a0f35f (25 passed, 1,131 s),
-each beside the release run.
+each beside the release run, and of commit 892ce98, which records the
+release run (25 passed, 0 failed, 934 s, alone on the machine).
 
 Left open
 ---------
