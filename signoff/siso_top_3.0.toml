@@ -38,8 +38,6 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 5.0]
 
 # MACROS
-# The tile is release 2.2's, reused as built and signed off by the 2.2
-# stages: its views, and the report of its siso_tile_2.2 run.
 [[macro]]
 name = "fakeram_256x64"
 model = ["build/3.0/tb/models/fakeram_256x64.sv"]
@@ -50,10 +48,10 @@ model = ["build/3.0/tb/models/fakeram7_64x256.sv"]
 
 [[macro]]
 name = "siso_tile"
-lef = "build/2.2/siso_tile/siso_tile.lef"
-gds = "build/2.2/siso_tile/final.gds"
-lib = { slow = "build/2.2/siso_tile/siso_tile_slow.lib", typical = "build/2.2/siso_tile/siso_tile_typical.lib", fast = "build/2.2/siso_tile/siso_tile_fast.lib" }
-report = "build/signoff/siso_tile_2.2/report.json"
+lef = "build/3.0/siso_tile/siso_tile.lef"
+gds = "build/3.0/siso_tile/final.gds"
+lib = { slow = "build/3.0/siso_tile/siso_tile_slow.lib", typical = "build/3.0/siso_tile/siso_tile_typical.lib", fast = "build/3.0/siso_tile/siso_tile_fast.lib" }
+report = "build/signoff/siso_tile_3.0/report.json"
 
 # CROSSINGS
 [[crossing]]
@@ -71,8 +69,9 @@ reason = "the synchronizer flops keep their asynchronous reset and stay off the 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_table0_crossing.request_q", "u_table1_crossing.request_q", "u_status_crossing.request_q",
-        "u_table0_crossing.acknowledge_q", "u_table1_crossing.acknowledge_q", "u_status_crossing.acknowledge_q"]
-reason = "request and acknowledge of the four-phase handshakes, each through a two-stage synchronizer"
+        "u_table0_crossing.acknowledge_q", "u_table1_crossing.acknowledge_q", "u_status_crossing.acknowledge_q",
+        "u_status_crossing.tick_q"]
+reason = "request and acknowledge of the four-phase handshakes, and the hclk tick that the core counts after its reset, each through a two-stage synchronizer"
 
 [[crossing]]
 scheme = "qualified"
@@ -164,10 +163,11 @@ min = 95912.0
 max = 95913.0
 
 # SEEN TO FAIL
-# An ID register that reads 0x0000_0203 must fail the bench.
+# An extrinsic unit that rounds ties of negative LLRs away from zero, as 2.1
+# and 2.2 do, must fail the 2.0 bench, which expects half up.
 [[fault]]
-name = "wrong_id_bit"
-patch = "tests/cases/faults/spin_wrong_id.patch"
+name = "ties_away_from_zero"
+patch = "tests/cases/faults/lower_ties_away.patch"
 build = "make lower-sources"
 fails = "bench"
 
