@@ -37,6 +37,21 @@ $(LOWER_BUILD)/sources.done: $(LOWER_BUILD)/sources.stamp
 	@echo "3.0 sources in $(LOWER_BUILD): $(words $(ECO_PATCHES)) + $(words $(GRADE_PATCHES)) + $(words $(RECOVERY_PATCHES)) + $(words $(LOWER_PATCHES)) patches"
 	@touch $@
 
+# TIMING ECO
+# Inside the 3.0 make call, the routed top is sized on its few paths under
+# the ECO margin, and the finish stage reads that database.
+ifdef LOWER
+$(TOP_DIR)/eco.stamp: $(TOP_DIR)/route.odb lower/flow/eco.tcl $(TOP_DIR)/tile_shapes.txt $(siso_top_SDC) $(LAYOUT_INPUTS) FORCE
+	$(call content_stamp,$(LAYOUT_SETTINGS) $(FAST_LIB_FILES) $(call tile_hash,$(TILE_LIBS)))
+
+$(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.stamp
+	@echo "lower/flow/eco.tcl > $(@D)/eco.log"
+	@$(call level_environment,siso_top) $(call layout_script,lower/flow/eco.tcl,$(@D)/eco.log)
+	@cat $(@D)/reports/eco_summary.rpt
+
+$(TOP_DIR)/finish.stamp: $(TOP_DIR)/eco.odb
+endif
+
 ifndef LOWER
 
 LOWER_MAKE = $(MAKE) --no-print-directory BUILD=$(LOWER_BUILD) GRADE=1 RECOVERY=1 LOWER=1 THREADS=$(THREADS) \

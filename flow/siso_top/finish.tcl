@@ -2,7 +2,11 @@ set stage_corners slow
 source [file dirname [info script]]/corners.tcl
 
 # DESIGN
-open_stage route
+# A release with a timing ECO after routing finishes from that stage.
+if {![info exists FINISH_FROM]} {
+  set FINISH_FROM route
+}
+open_stage $FINISH_FROM
 set block [ord::get_db_block]
 set design [$block getName]
 set dbu [$block getDbUnitsPerMicron]

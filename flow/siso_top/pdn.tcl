@@ -68,6 +68,47 @@ foreach net {VDD VSS} {
 }
 puts "pdn: $slivers supply shapes under $least_width nm removed"
 
+# NESTED VIAS
+# Where a tile's obstruction stops a core strap on M6 short of the M7 strap
+# above it, pdngen can add narrow via arrays inside the array of the overlap,
+# and their cuts stand closer than the kit's cut spacing.
+if {$PDN_DROP_NESTED_VIAS} {
+  set nested 0
+  foreach net {VDD VSS} {
+    set vias {}
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia]} {
+          continue
+        }
+        set via [$sbox getTechVia]
+        if {$via eq "NULL"} {
+          set via [$sbox getBlockVia]
+        }
+        set layer "[[$via getBottomLayer] getName]-[[$via getTopLayer] getName]"
+        lappend vias [list $sbox $layer [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+      }
+    }
+    set doomed {}
+    foreach inner $vias {
+      lassign $inner sbox layer x1 y1 x2 y2
+      foreach outer $vias {
+        lassign $outer other other_layer ox1 oy1 ox2 oy2
+        if {$other ne $sbox && $other_layer eq $layer && ($ox2 - $ox1) * ($oy2 - $oy1) > ($x2 - $x1) * ($y2 - $y1)
+            && $ox1 <= $x1 && $oy1 <= $y1 && $ox2 >= $x2 && $oy2 >= $y2} {
+          lappend doomed $sbox
+          break
+        }
+      }
+    }
+    foreach sbox $doomed {
+      odb::dbSBox_destroy $sbox
+      incr nested
+    }
+  }
+  puts "pdn: $nested nested supply via arrays removed"
+}
+
 foreach net {VDD VSS} {
   check_power_grid -net $net -floorplanning -error_file $reports/pdn_$net.rpt
 }

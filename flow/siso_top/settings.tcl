@@ -24,6 +24,11 @@ set BOUNDARY_SRAM_ORIENT R0
 set BOUNDARY_SRAM_BACK_GAP 4.0
 set SPINE_HEIGHT {}
 
+# POWER GRID
+# Drop a supply via array that lies wholly inside another one of its net on
+# the same cut layer.
+set PDN_DROP_NESTED_VIAS 0
+
 # PLACEMENT
 set PLACE_DENSITY 0.6
 # Hold the nets between the ports and their buffers through every repair.

@@ -6,7 +6,10 @@ set stage_corners [list $view_corner]
 source [file dirname [info script]]/corners.tcl
 
 # DESIGN
-open_stage route
+if {![info exists FINISH_FROM]} {
+  set FINISH_FROM route
+}
+open_stage $FINISH_FROM
 set design [[ord::get_db_block] getName]
 
 # CONSTRAINTS

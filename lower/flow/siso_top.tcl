@@ -44,3 +44,14 @@ set SPARE_POINTS {
     {8 140} {28 140} {28 150} {45 145}
     {85 40} {150 47} {188 30} {215 5} {255 47} {292 40} {360 30} {362 47}
 }
+
+# POWER GRID
+# The 3.0 tile's obstructions on M6 stop the core strap at the east edge of
+# tile 0 short of the M7 strap above it, where pdngen then nests via arrays.
+set PDN_DROP_NESTED_VIAS 1
+
+# TIMING ECO
+# The routed top is sized on the paths under this setup margin at SS, and
+# finished from that stage (lower/flow/eco.tcl).
+set ECO_SETUP_MARGIN 15
+set FINISH_FROM eco
