@@ -687,6 +687,7 @@ module siso_repair_tb;
     wait_have_tables(mark, words_at_mark, latency);
     if (latency < 0) begin
       missed++;
+      $display("missed: %s", what);
       fail($sformatf("%s: STATUS[10] not 1 within %0d cycles of the last reset", what, TABLE_BOUND_CYCLES));
     end else if (latency > longest) begin
       longest = latency;
