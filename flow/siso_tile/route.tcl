@@ -30,6 +30,9 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin $ROUTE_SETUP_MARGIN
 repair_timing -hold -hold_margin $HOLD_MARGIN
+if {$ROUTE_RECOVER_POWER > 0} {
+    repair_timing -recover_power $ROUTE_RECOVER_POWER -setup_margin $ROUTE_SETUP_MARGIN -hold_margin $HOLD_MARGIN
+}
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

@@ -48,6 +48,9 @@ set CTS_SETUP_MARGIN 10
 # Repair on the global routes sizes every cell for slack and area together,
 # so the setup margin is also what it keeps from power.
 set ROUTE_SETUP_MARGIN 5
+# Share of the paths with setup slack to spend on area and power after the
+# repair on global routes (0 for none).
+set ROUTE_RECOVER_POWER 0
 
 # ROUTING
 set MIN_ROUTING_LAYER M2
