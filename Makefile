@@ -155,9 +155,9 @@ $(BUILD)/siso_tile/siso_tile.gds: $(BUILD)/siso_tile/final.gds
 UNIT_WINDOWS ?= 16 17 20 24
 .PHONY: tile-unit tile-unit-broken
 
-tile-unit: eco-sources grade-sources spin-sources recovery-sources
+tile-unit: eco-sources grade-sources spin-sources recovery-sources lower-sources
 	@failed=0; \
-	for release in 1.0 1.1 2.0 2.1 2.2; do \
+	for release in 1.0 1.1 2.0 2.1 2.2 3.0; do \
 	    SIM_RUN='$(SIM_RUN)' python3 tests/tile/run_tile_unit.py --release $$release --window $(UNIT_WINDOWS) \
 	        || failed=1; \
 	done; \

@@ -171,9 +171,9 @@ def main():
                              "(make tile-unit gives it)")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--corrupt", action="store_true", help="change one expected LLR, so that every run must fail")
-    parser.add_argument("--release", choices=["1.0", "1.1", "2.0", "2.1", "2.2"], default="1.0",
-                        help="1.0: rtl/ and model/; 1.1 to 2.2: the patched copies that make eco-sources, "
-                             "grade-sources, spin-sources and recovery-sources write under build/")
+    parser.add_argument("--release", choices=["1.0", "1.1", "2.0", "2.1", "2.2", "3.0"], default="1.0",
+                        help="1.0: rtl/ and model/; 1.1 to 3.0: the patched copies that make eco-sources, "
+                             "grade-sources, spin-sources, recovery-sources and lower-sources write under build/")
     parser.add_argument("--rtl", help="RTL folder, in place of the release's")
     parser.add_argument("--model", help="folder of siso_model.py, in place of the release's")
     parser.add_argument("--bmu-depth", type=int, help="register stages of the tile's BMU, in place of the release's")
@@ -182,11 +182,13 @@ def main():
 
     # 1.1 clips the extrinsic output to -31 to 31, and the 1 GHz grade keeps
     # that function with a BMU of five stages. 2.1 keeps the grade's BMU, and
-    # 2.2 returns to four stages with the 2.1 function.
+    # 2.2 returns to four stages with the 2.1 function. 3.0 has the 2.0
+    # function and model on the four-stage BMU of 2.2.
     sources = {"1.0": (ROOT, 4, "make"), "1.1": (os.path.join(ROOT, "build", "1.1"), 4, "make eco-sources"),
                "2.0": (os.path.join(ROOT, "build", "2.0"), 5, "make grade-sources"),
                "2.1": (os.path.join(ROOT, "build", "2.1"), 5, "make spin-sources"),
-               "2.2": (os.path.join(ROOT, "build", "2.2"), 4, "make recovery-sources")}
+               "2.2": (os.path.join(ROOT, "build", "2.2"), 4, "make recovery-sources"),
+               "3.0": (os.path.join(ROOT, "build", "3.0"), 4, "make lower-sources")}
     base, depth, maker = sources[args.release]
     args.rtl = args.rtl or os.path.join(base, "rtl")
     args.model = args.model or os.path.join(base, "model")
