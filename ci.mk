@@ -3,38 +3,35 @@ THREADS ?= 4
 BUILD ?= build
 CI_DIR = $(BUILD)/ci
 CI_SOURCE_STEPS = signoff-tile signoff-top signoff-tile-1.1 signoff-top-1.1 cases-1.1 signoff-tile-2.0 signoff-top-2.0 \
-    signoff-tile-2.1 signoff-top-2.1 cases-2.1 signoff-tile-2.2 signoff-top-2.2 signoff-top-3.0 tile-unit sequencer-unit
+    signoff-tile-2.1 signoff-top-2.1 cases-2.1 signoff-tile-2.2 signoff-top-2.2 signoff-tile-3.0 signoff-top-3.0 \
+    tile-unit sequencer-unit
 CI_FLOW_STEPS = place-tile equivalence-tile early-tile synth-top early-top floorplan-tile abstract-tile \
     floorplan-top slvt-share target-checks
 CI_STEPS = $(CI_SOURCE_STEPS) $(CI_FLOW_STEPS)
-# Mutants and coverage run on the 2.2 RTL alone, the release under work.
+# Mutants and coverage run on the 3.0 RTL alone, the release under work.
 SIGNOFF_SOURCE_CHECKS = lock,design,bench
-RECOVERY_SOURCE_CHECKS = lock,design,bench,mutants,coverage
-TILE_PLACED = $(GRADE_BUILD)/siso_tile/place.def
-TOP_SYNTH = $(GRADE_BUILD)/siso_top/synth/netlist.v
-TOP_FLOORPLAN = $(GRADE_BUILD)/siso_top/pdn.def
-ci_passed = @touch $(CI_DIR)/passed/$(patsubst ci-%,%,$@)
+LOWER_SOURCE_CHECKS = lock,design,bench,mutants,coverage
+ci_passed = @mkdir -p $(CI_DIR)/passed && touch $(CI_DIR)/passed/$(patsubst ci-%,%,$@)
 
 # SCHEDULE
-# The 2.2 source checks set the length of the run (17 and 12 minutes, most of
-# it in mutants), so they take the first two of the three source slots and
-# the other source steps share the third until the 2.2 tile is done. The flow
-# steps share stamps and so run one at a time, in a make of their own, which
-# then runs the 3.0 bench, since the flow is done within 7 minutes.
+# The 3.0 source checks set the length of the run, most of it in the top's
+# mutants, so they take the first two of the three source slots and the
+# other source steps follow in their listed order. The flow steps share
+# stamps and so run one at a time, in a make of their own.
 CI_SOURCE_JOBS = 3
-CI_SOURCE_FIRST = signoff-top-2.2 signoff-tile-2.2
-CI_FLOW_TAIL = signoff-top-3.0
-CI_SOURCE_ORDER = $(CI_SOURCE_FIRST) $(filter-out $(CI_SOURCE_FIRST) $(CI_FLOW_TAIL),$(CI_SOURCE_STEPS))
+CI_SOURCE_FIRST = signoff-top-3.0 signoff-tile-3.0
+CI_SOURCE_ORDER = $(CI_SOURCE_FIRST) $(filter-out $(CI_SOURCE_FIRST),$(CI_SOURCE_STEPS))
 
-.PHONY: ci ci-source-steps $(addprefix ci-,$(CI_STEPS)) check-targets-bad
+.PHONY: ci ci-sources ci-source-steps $(addprefix ci-,$(CI_STEPS)) check-targets-bad
 
 # Every step runs under make -k, so a failed step stops only those that
 # depend on it, and these count as failed too. Each passed step shows the
 # minutes and seconds from the start at which it finished.
 ci:
 	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)/passed && date +%s > $(CI_DIR)/start
+	-@$(MAKE) --no-print-directory -k ci-sources
 	-@$(MAKE) --no-print-directory -k -j $(CI_SOURCE_JOBS) ci-source-steps & \
-	$(MAKE) --no-print-directory -k $(addprefix ci-,$(CI_FLOW_STEPS) $(CI_FLOW_TAIL)); \
+	$(MAKE) --no-print-directory -k $(addprefix ci-,$(CI_FLOW_STEPS)); \
 	wait
 	@passed=0; failed=0; start=$$(cat $(CI_DIR)/start); \
 	for step in $(CI_STEPS); do \
@@ -46,11 +43,18 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# The 2.2 sources are copied before any step starts, since make -j would
-# otherwise give the free slots to the steps that wait for no copy.
-ci-source-steps: ci-recovery-sources .WAIT $(addprefix ci-,$(CI_SOURCE_ORDER))
+# The patched copies of every release are written before the steps start.
+# Every make call that may reach the rule of a copy holds CI_LOCK, even when
+# the copy is up to date, because the rule writes its stamp's listing on
+# every call and two such calls at once delete the stamp.
+CI_LOCK = $(CI_DIR)/copies.lock
+ci_copies = @mkdir -p $(CI_DIR) && flock $(CI_LOCK) $(MAKE) --no-print-directory
 
-# SOURCES
+ci-sources: ci-eco-sources ci-grade-sources ci-spin-sources ci-recovery-sources ci-lower-sources
+
+ci-source-steps: $(addprefix ci-,$(CI_SOURCE_ORDER))
+
+# RELEASE 1.0 SOURCES
 ci-signoff-tile:
 	signoff run signoff/siso_tile.toml --only $(SIGNOFF_SOURCE_CHECKS) -j $(THREADS) --out $(CI_DIR)/signoff/siso_tile
 	$(ci_passed)
@@ -70,14 +74,14 @@ ci-signoff-top-1.1: ci-eco-sources
 	$(ci_passed)
 
 ci-cases-1.1: ci-eco-sources
-	$(MAKE) --no-print-directory eco-model-test eco-cases-check
+	$(ci_copies) eco-model-test eco-cases-check
 	$(ci_passed)
 
 .PHONY: ci-eco-sources
 ci-eco-sources:
-	$(MAKE) --no-print-directory eco-sources
+	$(ci_copies) eco-sources
 
-# 1 GHZ GRADE SOURCES
+# RELEASE 2.0 SOURCES, THE 1 GHZ GRADE
 ci-signoff-tile-2.0: ci-grade-sources
 	signoff run signoff/siso_tile_1ghz.toml --only $(SIGNOFF_SOURCE_CHECKS) -j $(THREADS) --out $(CI_DIR)/signoff/siso_tile_1ghz
 	$(ci_passed)
@@ -88,7 +92,7 @@ ci-signoff-top-2.0: ci-grade-sources
 
 .PHONY: ci-grade-sources
 ci-grade-sources:
-	$(MAKE) --no-print-directory grade-sources
+	$(ci_copies) grade-sources
 
 # RELEASE 2.1 SOURCES
 # The 2.1 cases, the exhaustive check of the scaling and its broken run.
@@ -101,98 +105,114 @@ ci-signoff-top-2.1: ci-spin-sources
 	$(ci_passed)
 
 ci-cases-2.1: ci-spin-sources
-	$(MAKE) --no-print-directory spin-model-test spin-cases-check scaling-check scaling-check-broken
+	$(ci_copies) spin-model-test spin-cases-check scaling-check scaling-check-broken
 	$(ci_passed)
 
 .PHONY: ci-spin-sources
 ci-spin-sources:
-	$(MAKE) --no-print-directory spin-sources
+	$(ci_copies) spin-sources
 
 # RELEASE 2.2 SOURCES
-# The locked bench on the 2.2 RTL, with mutants and coverage.
 ci-signoff-tile-2.2: ci-recovery-sources
-	signoff run signoff/siso_tile_2.2.toml --only $(RECOVERY_SOURCE_CHECKS) -j $(THREADS) --out $(CI_DIR)/signoff/siso_tile_2.2
+	signoff run signoff/siso_tile_2.2.toml --only $(SIGNOFF_SOURCE_CHECKS) -j $(THREADS) --out $(CI_DIR)/signoff/siso_tile_2.2
 	$(ci_passed)
 
 ci-signoff-top-2.2: ci-recovery-sources
-	signoff run signoff/siso_top_2.2.toml --only $(RECOVERY_SOURCE_CHECKS) -j $(THREADS) --out $(CI_DIR)/signoff/siso_top_2.2
+	signoff run signoff/siso_top_2.2.toml --only $(SIGNOFF_SOURCE_CHECKS) -j $(THREADS) --out $(CI_DIR)/signoff/siso_top_2.2
 	$(ci_passed)
 
 .PHONY: ci-recovery-sources
 ci-recovery-sources:
-	$(MAKE) --no-print-directory recovery-sources
+	$(ci_copies) recovery-sources
 
 # RELEASE 3.0 SOURCES
-# The 3.0 top's bench, on the 2.2 sources and the 3.0 patches.
+# The locked bench on the 3.0 RTL, with mutants and coverage.
+ci-signoff-tile-3.0: ci-lower-sources
+	signoff run signoff/siso_tile_3.0.toml --only $(LOWER_SOURCE_CHECKS) -j $(THREADS) --out $(CI_DIR)/signoff/siso_tile_3.0
+	$(ci_passed)
+
 ci-signoff-top-3.0: ci-lower-sources
-	signoff run signoff/siso_top_3.0.toml --only $(SIGNOFF_SOURCE_CHECKS) -j $(THREADS) --out $(CI_DIR)/signoff/siso_top_3.0
+	signoff run signoff/siso_top_3.0.toml --only $(LOWER_SOURCE_CHECKS) -j $(THREADS) --out $(CI_DIR)/signoff/siso_top_3.0
 	$(ci_passed)
 
 .PHONY: ci-lower-sources
 ci-lower-sources:
-	$(MAKE) --no-print-directory lower-sources
+	$(ci_copies) lower-sources
 
 # TILE UNIT BENCH, W = 24, on every release, and a broken run
-ci-tile-unit: ci-eco-sources ci-grade-sources ci-spin-sources ci-recovery-sources
-	$(MAKE) --no-print-directory tile-unit tile-unit-broken UNIT_WINDOWS=24
+ci-tile-unit: ci-eco-sources ci-grade-sources ci-spin-sources ci-recovery-sources ci-lower-sources
+	$(ci_copies) tile-unit tile-unit-broken UNIT_WINDOWS=24
 	$(ci_passed)
 
-# SEQUENCER UNIT BENCH, and its run on the broken copy
+# SEQUENCER UNIT BENCH, on the 1.0 sequencer, and its run on the broken copy
 ci-sequencer-unit:
 	$(MAKE) --no-print-directory sequencer-unit sequencer-unit-broken
 	$(ci_passed)
 
-# GRADE'S TILE THROUGH GLOBAL PLACEMENT
-# The flow steps run on the grade, in its own make call.
-ci-place-tile: ci-grade-sources
-	timeout 3600 $(GRADE_MAKE) place-tile
+# 3.0 TILE THROUGH GLOBAL PLACEMENT
+# Every flow step runs on release 3.0: its layouts through the 3.0 make call,
+# and its checks with the settings files that its stages read.
+TILE_PLACED = $(LOWER_BUILD)/siso_tile/place.def
+TOP_SYNTH = $(LOWER_BUILD)/siso_top/synth/netlist.v
+TOP_FLOORPLAN = $(LOWER_BUILD)/siso_top/pdn.def
+LOWER_EARLY_LEF = $(LOWER_TILE_DIR)/early/siso_tile.lef
+LOWER_EARLY_LIB = $(LOWER_TILE_DIR)/early/siso_tile_slow.lib
+CI_TILE_SETTINGS = flow/siso_tile/settings.tcl grade/flow/siso_tile.tcl $(RECOVERY_TILE_SETTINGS)
+CI_TOP_SETTINGS = flow/siso_top/settings.tcl grade/flow/siso_top.tcl $(LOWER_TOP_SETTINGS)
+
+ci-place-tile: ci-lower-sources
+	timeout 3600 $(LOWER_MAKE) place-tile
 	$(ci_passed)
 
 ci-equivalence-tile: ci-place-tile
-	timeout 1800 $(GRADE_MAKE) equiv-tile
+	timeout 1800 $(LOWER_MAKE) equiv-tile
 	$(ci_passed)
 
 ci-early-tile: ci-place-tile
-	signoff run signoff/siso_tile_1ghz.toml --early $(TILE_PLACED) -j $(THREADS) --out $(CI_DIR)/early/siso_tile_1ghz
+	signoff run signoff/siso_tile_3.0.toml --early $(TILE_PLACED) -j $(THREADS) --out $(CI_DIR)/early/siso_tile_3.0
 	$(ci_passed)
 
-# GRADE'S TOP
-ci-synth-top: ci-grade-sources
-	timeout 1800 $(GRADE_MAKE) synth-top
+# 3.0 TOP
+ci-synth-top: ci-lower-sources
+	timeout 1800 $(LOWER_MAKE) synth-top
 	$(ci_passed)
 
 ci-early-top: ci-synth-top
-	signoff run signoff/siso_top_1ghz.toml --early $(TOP_SYNTH) -j $(THREADS) --out $(CI_DIR)/early/siso_top_1ghz
+	signoff run signoff/siso_top_3.0.toml --early $(TOP_SYNTH) -j $(THREADS) --out $(CI_DIR)/early/siso_top_3.0
 	$(ci_passed)
 
-# PROJECT TARGETS
+# PROJECT TARGETS ON 3.0
 ci-floorplan-tile: ci-place-tile
 	python3 scripts/check_floorplan.py --level siso_tile --stage placed --def $(TILE_PLACED) \
-	    --settings flow/siso_tile/settings.tcl --settings grade/flow/siso_tile.tcl
+	    $(addprefix --settings ,$(CI_TILE_SETTINGS))
 	$(ci_passed)
 
 # The early abstract also stops on an illegal cell or a loose supply pin in
 # the placed tile, which placement lets pass.
 ci-abstract-tile: ci-place-tile
-	timeout 600 $(GRADE_MAKE) abstract-early-tile
+	timeout 600 $(LOWER_MAKE) abstract-early-tile
 	$(ci_passed)
 
 # The top's floorplan takes the early abstract, since the routed views come
 # only from a full tile run. That abstract has no GDS, SPEF or other corners,
 # so the check for them is skipped with -o. The floorplan is judged once its
 # grid is in, so halos and the top's own scan chains are left to placement.
+# The 3.0 top is lower than 1.0 and has its own west pins and SRAM places, so
+# only its south edge is held to 1.0's frame.
 ci-floorplan-top: ci-abstract-tile ci-synth-top
-	timeout 1800 $(GRADE_MAKE) -o tile-views floorplan-top TILE_LEF=$(GRADE_EARLY_LEF) TILE_LIB=$(GRADE_EARLY_LIB)
-	python3 scripts/check_floorplan.py --level siso_top --def $(TOP_FLOORPLAN) \
-	    --settings flow/siso_top/settings.tcl --settings grade/flow/siso_top.tcl \
-	    --lef $(GRADE_EARLY_LEF) --rules pin_sides,pin_order,tile_rows,channels,sram_pairs,boundary_srams,routing_layers
-	python3 scripts/compare_placement.py --start $(GRADE_FRAME) --new $(TOP_FLOORPLAN) --macros 'fakeram*'
+	timeout 1800 $(LOWER_MAKE) -o tile-views floorplan-top TILE_LEF=$(LOWER_EARLY_LEF) TILE_LIB=$(LOWER_EARLY_LIB)
+	python3 scripts/check_floorplan.py --level siso_top --def $(TOP_FLOORPLAN) $(addprefix --settings ,$(CI_TOP_SETTINGS)) \
+	    --lef $(LOWER_EARLY_LEF) --rules pin_sides,pin_order,tile_rows,channels,sram_pairs,boundary_srams,routing_layers
+	$(MAKE) --no-print-directory lower-frame LOWER_FRAME_DEF=$(TOP_FLOORPLAN)
 	$(ci_passed)
 
 ci-slvt-share: ci-place-tile ci-synth-top
 	python3 scripts/check_vt_share.py --tile $(TILE_PLACED) --top $(TOP_SYNTH)
 	$(ci_passed)
 
+# CHECKS ON KNOWN LAYOUTS
+# The planted faults of the floorplan and SLVT checks, and the frame checks of
+# 2.0 and 3.0 on moved copies of 1.0's frame.
 ci-target-checks: check-targets-bad grade-frame-broken lower-frame-broken
 	$(ci_passed)
 
@@ -201,9 +221,7 @@ EARLY_TILE_DIR = $(BUILD)/siso_tile/early
 EARLY_TILE_LEF = $(EARLY_TILE_DIR)/siso_tile.lef
 EARLY_TILE_LIB = $(EARLY_TILE_DIR)/siso_tile_slow.lib
 EARLY_TILE_TCL = $(addprefix flow/siso_tile/,settings.tcl setup.tcl abstract_early.tcl abstract.tcl check_abstract.tcl) \
-    $(if $(GRADE),grade/flow/siso_tile.tcl)
-GRADE_EARLY_LEF = $(GRADE_BUILD)/siso_tile/early/siso_tile.lef
-GRADE_EARLY_LIB = $(GRADE_BUILD)/siso_tile/early/siso_tile_slow.lib
+    $(if $(GRADE),grade/flow/siso_tile.tcl $(RELEASE_TILE_SETTINGS))
 
 .PHONY: abstract-early-tile
 abstract-early-tile: $(EARLY_TILE_LEF) $(EARLY_TILE_LIB)
@@ -214,7 +232,7 @@ $(EARLY_TILE_DIR)/abstract.stamp: $(BUILD)/siso_tile/place.odb $(EARLY_TILE_TCL)
 $(EARLY_TILE_LEF) $(EARLY_TILE_LIB) &: $(EARLY_TILE_DIR)/abstract.stamp
 	$(call layout_stage,siso_tile,abstract_early)
 
-# CHECKS ON KNOWN LAYOUTS
+# PLANTED FAULTS
 # Each rule of the target checks must pass on the fault-free case and fail on
 # the case that carries its fault.
 TARGET_CASES = tests/cases/floorplan_bad
