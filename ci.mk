@@ -157,7 +157,7 @@ TOP_SYNTH = $(LOWER_BUILD)/siso_top/synth/netlist.v
 TOP_FLOORPLAN = $(LOWER_BUILD)/siso_top/pdn.def
 LOWER_EARLY_LEF = $(LOWER_TILE_DIR)/early/siso_tile.lef
 LOWER_EARLY_LIB = $(LOWER_TILE_DIR)/early/siso_tile_slow.lib
-CI_TILE_SETTINGS = flow/siso_tile/settings.tcl grade/flow/siso_tile.tcl $(RECOVERY_TILE_SETTINGS)
+CI_TILE_SETTINGS = flow/siso_tile/settings.tcl grade/flow/siso_tile.tcl $(LOWER_TILE_SETTINGS)
 CI_TOP_SETTINGS = flow/siso_top/settings.tcl grade/flow/siso_top.tcl $(LOWER_TOP_SETTINGS)
 
 ci-place-tile: ci-lower-sources

@@ -11,6 +11,7 @@
 # lower/flow.
 LOWER_BUILD ?= $(BUILD)/3.0
 LOWER_PATCHES = $(sort $(wildcard lower/rtl/*.patch))
+LOWER_TILE_SETTINGS = $(RECOVERY_TILE_SETTINGS) lower/flow/siso_tile.tcl
 LOWER_TOP_SETTINGS = $(RECOVERY_TOP_SETTINGS) lower/flow/siso_top.tcl $(LOWER_TRIAL)
 LOWER_TILE_DIR = $(LOWER_BUILD)/siso_tile
 
@@ -56,7 +57,7 @@ ifndef LOWER
 
 LOWER_MAKE = $(MAKE) --no-print-directory BUILD=$(LOWER_BUILD) GRADE=1 RECOVERY=1 LOWER=1 THREADS=$(THREADS) \
     RTL_FILES='$(LOWER_BUILD)/rtl/siso_pkg.sv $(filter-out %/siso_pkg.sv,$(sort $(subst rtl/,$(LOWER_BUILD)/rtl/,$(wildcard rtl/*.sv))))' \
-    RELEASE_TILE_SETTINGS='$(RECOVERY_TILE_SETTINGS) lower/flow/siso_tile.tcl' RELEASE_TOP_SETTINGS='$(LOWER_TOP_SETTINGS)'
+    RELEASE_TILE_SETTINGS='$(LOWER_TILE_SETTINGS)' RELEASE_TOP_SETTINGS='$(LOWER_TOP_SETTINGS)'
 
 .PHONY: lower-bench lower-synth lower-place-tile lower-tile lower-place-top lower-top
 

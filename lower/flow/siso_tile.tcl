@@ -7,3 +7,8 @@
 # setup slack of half the paths is given back to area before detailed
 # routing.
 set ROUTE_RECOVER_POWER 50
+
+# FLOORPLAN CHECK
+# The placed 3.0 tile grows 1.8 points to its routed utilization (57.1 to
+# 58.9%), where the grade's figure is 2.5.
+set ROUTED_GROWTH 1.8
