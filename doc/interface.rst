@@ -21,7 +21,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 1.176 ns (1.000 ns in releases 2.0 to 2.2)
+     - core clock, 1.176 ns (1.000 ns from release 2.0 on)
    * - ``rst_n``
      - in
      - 1
@@ -135,7 +135,10 @@ A frame is 512 beats in step order. Frames go to slots 0, 1, 0, ... counted
 from the end of the core reset. ``smp_ready`` is high while the slot of the
 next frame is empty or loading and the core is out of reset. It falls after the
 512th beat of a frame and stays low until the slot of the following frame is
-empty. There is no frame marker.
+empty. When that slot is already empty, ``smp_ready`` stays high. There is no
+frame marker. Without a stall, the sample port opens for a slot the tile's
+latency plus 3 cycles before the last extrinsic beat of the slot's pass 3
+(2 W + 11 in 3.0).
 
 A priori
 ~~~~~~~~
@@ -145,7 +148,9 @@ step. ``apr_ready`` is high while some slot waits for a priori and has taken
 fewer than 512 beats. When both slots wait, the beats go to the slot that began
 waiting first. A beat whose ``apr_slot`` names the other slot is taken and
 dropped, and sets ERROR.APR_SLOT. The next pass of a slot is ready when its
-512th a priori beat has been taken.
+512th a priori beat has been taken. Without a stall, the a priori port opens
+for a slot the tile's latency plus 5 cycles before the last extrinsic beat of
+its pass 1 or 2 (2 W + 13 in 3.0).
 
 Extrinsic output
 ~~~~~~~~~~~~~~~~
@@ -176,7 +181,8 @@ Outcome where requests meet
    * - a priori beat for the slot that does not wait, or waits second
      - taken and dropped, ERROR.APR_SLOT is set
    * - both slots have a ready pass
-     - the slot that did not run last goes first
+     - the slot that did not run last goes first. After a core reset, slot 1
+       counts as the slot that ran last
    * - ``ext_ready`` low at any phase (mid-window, window or pass seam, drain)
      - the detector holds within four cycles and resumes bit-exact
    * - sample or a priori beats while ``ext_ready`` is low
@@ -257,9 +263,12 @@ registers are ignored with OKAY. IDLE and BUSY transfers get OKAY.
      - table 1 as table 0
 
 Unused bits read 0. Slot state codes are those of the specification. STATUS,
-STALL_MAX and ERROR come over the status crossing, so they lag the core by a
-few ``hclk`` cycles and read 0 until the first status word after a fabric
-reset.
+STALL_MAX and ERROR come over the status crossing, so they lag the core by at
+most 14 ``hclk`` cycles. STATUS[9:8] are fabric-side bits and do not lag.
+After a fabric reset these registers read 0 until the first status word. That
+first word is the one the core held when the fabric reset began, so it can
+show the state and error events of that moment, and the next word is current.
+While the core is in reset, they keep the last word from before it.
 
 ID is a constant of the fabric side and exists from release 2.1 on. It names
 the function version, that is the register map and the arithmetic, and not the
@@ -268,7 +277,8 @@ release: releases 2.1 and 2.2 compute the same values and both read
 every register it answers a non-word or misaligned access (0x011 to 0x013)
 with ERROR. In releases 1.0, 1.1 and 2.0 address 0x010 is unmapped and answers
 ERROR, so a read of ID tells software which function it runs on, and with it
-the extrinsic rounding. The latency of a release is given below.
+the extrinsic rounding. Release 3.0 computes the 2.0 function and answers
+ERROR at 0x010 too. The latency of a release is given below.
 
 Commit
 ~~~~~~
@@ -277,7 +287,9 @@ A write of 1 to COMMIT[s] copies TABLE s and its scale into the crossing's
 holding register and sends it to the core, where it becomes slot s's pending
 table. STATUS[8 + s] is high from the write until the core has acknowledged.
 Slot s takes its pending table when it starts pass 1 of its next frame. A
-second commit while the first is busy is remembered, once.
+commit written while its crossing is busy is remembered with the TABLE value
+of that write, and starts when the crossing is idle again. A later commit
+before that start replaces it.
 
 Resets
 ~~~~~~
@@ -290,13 +302,17 @@ Resets
    * - ``rst_n``
      - clears the core, empties both slots and the output FIFO, drops the
        active and pending tables, and keeps AHB working. After release the
-       core asks for both tables once, the fabric side answers with a commit
-       of both TABLE registers, and STATUS[10] stays low until they have
-       arrived.
+       core waits for eight ``hclk`` edges and then asks for both tables in
+       every status word until both have arrived. The fabric side answers
+       each such word with a commit of both TABLE registers, and STATUS[10]
+       stays low until the tables have arrived. An error event less than 32
+       ``clk`` cycles before ``rst_n`` falls can be lost.
    * - ``hresetn``
-     - clears the registers, ERROR and the fabric side of each crossing. The
+     - clears the registers, ERROR and the fabric side of each crossing, and
+       holds ``ahb_hreadyout`` high and ``ahb_hresp`` low from its fall. The
        core keeps its tables and runs on. A commit in flight either arrives
-       unchanged or not at all.
+       unchanged or not at all. For three ``hclk`` cycles after release the
+       fabric side takes no status word and starts no table crossing.
 
 Releases
 --------
@@ -305,7 +321,11 @@ The ports and registers above hold for every release, with the differences
 below. Release 1.0 gives extrinsic LLRs from -32 to 31, and every later
 release clips them at -31. Releases 2.0 to 3.0 run ``clk`` at 1.000 ns. The
 latency is that of a step at a tile's inputs to its extrinsic beat at the
-tile's outputs, with W = 24; the top adds the same cycles in every release.
+tile's outputs, with W = 24, and the top adds the same cycles in every
+release. With the forward side idle and the tables in, the first extrinsic
+beat of a pass comes the tile's latency plus 13 to W + 12 cycles after the
+edge that takes its 512th sample or a priori beat (2 W + 21 to 3 W + 20 in
+3.0).
 
 .. list-table::
    :header-rows: 1
@@ -349,8 +369,8 @@ tile's outputs, with W = 24; the top adds the same cycles in every release.
    * - 3.0
      - 1.000 ns
      - -31 to 31
-     - away from zero
-     - 0x0000_0201
+     - half up
+     - ERROR
      - 2W + 8 = 56 cycles
 
 Within a release the latency is fixed, and a user that follows the valid and
@@ -384,10 +404,22 @@ with the same values and order.
 Release 3.0
 ~~~~~~~~~~~
 
-Release 3.0 computes exactly what 2.2 computes, with the same latency, stall
-latency, clocks, port timing, registers and ID. It is a lower block of
-414.990 x 231.120 um for another chip slot. Every south pin keeps its x,
-layer and order, so the south edge table holds unchanged, and the west pins
-keep their order between the tile rows (124.9 to 159.7 um). It is not a
-drop-in for 2.2 at chip level, because its height and west pin places
-differ.
+Release 3.0 computes exactly what 2.0 computes, with half-up rounding at every
+tie and no ID register, and has the latency (2W + 8), stall latency, clocks
+and port timing of 2.2. It is a lower block of 414.990 x 231.120 um for
+another chip slot. Every south pin keeps its x, layer and order, so the south
+edge table holds unchanged, and the west pins keep their order between the
+tile rows (124.9 to 159.7 um). It is not a drop-in for 2.2 at chip level,
+because its height and west pin places differ.
+
+Releases 1.0 to 2.2 differ from 3.0 at the registers and crossings:
+
+- ``ahb_hreadyout`` and ``ahb_hresp`` take their reset values at the first
+  ``hclk`` edge with ``hresetn`` low, not at its fall.
+- A remembered commit carries the TABLE registers of the moment it starts,
+  not those of its write.
+- The core asks for its tables in one status word only, and that request can
+  be lost when a reset of either side falls in the middle of a handshake. The
+  block then starts no pass until software commits both tables.
+- There is no wait after a reset of either side, so an acknowledge from
+  before a reset can complete a handshake after it.

@@ -158,9 +158,9 @@ step).
    j >= 8, and APP = M0 - M1.
 4. Extrinsic: X = APP - La. The a priori term of the branch metrics cancels
    exactly, so X lies in -1651 to 1651.
-5. Scaling: Y = floor((X n + 4 - s) / 8), with s = 1 for X < 0 and s = 0
-   otherwise. This is X n / 8 rounded to the nearest integer, with ties away
-   from zero. Releases before 2.1 take s = 0 (see below).
+5. Scaling: Y = floor((X n + 4) / 8), that is X n / 8 rounded half up.
+   Releases 2.1 and 2.2 take Y = floor((X n + 4 - s) / 8), with s = 1 for
+   X < 0 and s = 0 otherwise, which rounds ties away from zero (see below).
 6. Output: Y saturated to -31 to 31.
 
 With n = 0 every output is 0. With n = 7 the largest magnitude before
@@ -189,6 +189,9 @@ The rounding and the output range changed between releases:
    * - 2.2 (1 GHz, new implementation of 2.1)
      - ties away from zero
      - -31 to 31
+   * - 3.0 (lower block)
+     - half up
+     - -31 to 31
 
 With -32 in the range, the output set is not closed under negation. A
 consumer that takes the LLR as a sign and a 5-bit magnitude overflows on -32,
@@ -196,20 +199,20 @@ and a strong decision for one gets one step more magnitude than a strong
 decision for zero. Release 1.1 therefore clips at -31. The a priori input
 still accepts -32 to 31, and 1.1 keeps the rounding of 1.0.
 
-The requirements ask for X n / 8 rounded half up, and releases 1.0, 1.1 and
-2.0 keep that rounding. Half up moves every tie towards plus, and a positive
+The requirements ask for X n / 8 rounded half up, and releases 1.0, 1.1, 2.0
+and 3.0 keep that rounding. Half up moves every tie towards plus, and a positive
 LLR favours a zero bit, so every tie is decided in favour of zero. At n = 4
 every odd X is a tie, and a negative LLR loses half a step of magnitude
-against a positive one of the same size. Release 2.1 departs from the
-requirements for negative ties and rounds them away from zero. The map then
+against a positive one of the same size. Releases 2.1 and 2.2 depart from the
+requirements for negative ties and round them away from zero. The map then
 is odd, Y(-X) = -Y(X) for every X and n.
 
 A tie is a value with X n mod 8 = 4. In the low bits of X that is
 X[2:0] = 100 for odd n, X[1:0] = 10 for n = 2 or 6 and X[0] = 1 for n = 4.
 With n = 0 there is no tie. Only the ties of a negative X differ between the
-two roundings, and each comes out one lower in 2.1 before the clip (X = -1
-with n = 4 gives 0 in 1.0 to 2.0 and -1 in 2.1). Every other value gives the
-same Y in all releases from 1.1 on.
+two roundings, and each comes out one lower in 2.1 and 2.2 before the clip
+(X = -1 with n = 4 gives 0 in 1.0 to 2.0 and in 3.0, and -1 in 2.1 and 2.2).
+Every other value gives the same Y in all releases from 1.1 on.
 
 The 2.1 rounding can also be read as a change of X alone. A negative X at a
 tie is taken one lower, X' = X - 1, and floor((X' n + 4) / 8) is then the
@@ -310,8 +313,9 @@ After pass 3 has read its last step the slot is empty again. After passes 1 and
 The sequencer decides at the start of each period what the forward side runs.
 It continues the running pass, or starts a ready pass, or leaves the forward
 side idle for the period. When both slots have a ready pass it takes the slot
-that did not run last. When only one has, it takes that one, so a single frame
-never waits for a second. A new pass starts in the period right after the
+that did not run last. After a core reset, slot 1 counts as the slot that ran
+last. When only one has, it takes that one, so a single frame never waits for
+a second. A new pass starts in the period right after the
 previous pass's last forward window, so the backward side of one pass and the
 forward side of the next overlap and the table switch costs no cycle.
 
@@ -385,14 +389,18 @@ Resets
 - A core reset drops every partial frame and all a priori. The front end and
   the decoder must drop theirs too and restart at beat 0 of a new frame, since
   the sample port carries no frame marker. They must take the same reset.
-- After ``rst_n`` ends, the core asks the fabric side once for both tables and
+- After ``rst_n`` ends, the core asks the fabric side for both tables and
   both scales, and starts no pass until both have arrived. So the core never
-  runs on reset tables while AHB reads back programmed ones.
+  runs on reset tables while AHB reads back programmed ones. The request
+  stands in every status word until both tables have arrived, so a reset of
+  either side in the middle of a handshake cannot lose it.
 - ``hresetn`` is asserted asynchronously and released synchronously to
   ``hclk``, as AHB requires of its reset. The fabric logic takes it directly,
   with no synchronizer, so an access whose address phase comes in the first
   cycle after release is taken. Its release is timed against ``hclk`` like the
-  other AHB inputs.
+  other AHB inputs. It clears ``ahb_hreadyout`` to high and ``ahb_hresp`` to
+  low asynchronously, as AHB asks of a subordinate in reset, and every other
+  fabric register at the next ``hclk`` edge.
 - While the fabric side is in reset, the core keeps its taken tables and runs
   on. A reset returns only its own side of each crossing to idle.
 
@@ -408,10 +416,24 @@ synchronizer.
   its synchronized acknowledge are both low. The holding register has no
   reset, so a fabric reset in the middle of a handshake cannot change the data
   that the core may still capture. A commit written while its crossing is busy
-  is remembered and starts when the crossing is idle again.
+  is remembered with the TABLE value of that write, and starts when the
+  crossing is idle again.
 - The status crossing (core to fabric) repeats continuously. It carries the
   slot states, STALL_MAX, the core's need for tables after its reset, and the
   error events seen since the previous status word.
+
+A reset of one side can cut a handshake short while the other side still
+sees its request or acknowledge in a synchronizer. So after a core reset, the
+core starts no handshake on any of the three crossings until it has seen
+eight edges of an ``hclk`` tick that the fabric side sends over a two-stage
+synchronizer. After a fabric reset, the fabric side starts no table crossing
+and takes no status word for three ``hclk`` cycles, which covers the three
+``clk`` cycles the core takes to drop an acknowledge, since ``clk`` is the
+faster clock. No acknowledge from before a reset then counts for a request
+after it.
+
+``hclk`` may stop at any time. The core runs on, and status, commits and the
+answer to the core's request for tables wait for ``hclk``.
 
 Tile interface
 --------------
@@ -571,7 +593,11 @@ without ``ce_in``.
 Window length
 -------------
 
-``WINDOW`` is 24, set in ``siso_pkg``. The rule is that W, within 16 to 24,
+``WINDOW`` is 24, set in ``siso_pkg``, the one place where W is set. Every unit
+takes it from there, and from 3.0 on the top offers no parameter for it. In
+1.0 to 2.2 the top's WINDOW parameter reaches the sequencer and the boundary
+unit but not the tiles, so W is changed in ``siso_pkg`` only. The rule is
+that W, within 16 to 24,
 takes the value whose tile comes nearest the planned size after the first
 synthesis. That synthesis gave 16,468 cells a tile at W = 16 and 17,487 at
 W = 24 (17,565 and 18,680 placed), all well under the first estimate of
@@ -976,12 +1002,24 @@ Release 3.0
 
 Release 3.0 is a lower block for the next chip, whose floorplan keeps the
 front end and the LDPC decoder column below the detector and gives it a slot
-of at most 96,000 um2. Its function, register map, ID (0x0000_0201, the
-function version), latency (2W + 8) and stall latency are 2.2's, and the
-tile is the signed-off 2.2 tile, reused as a hard macro from the 2.2 stages
-without a rebuild. Its top RTL is 2.2's with no change: no register was
-added, so the top synthesizes to 2.2's netlist. It is not a drop-in for
-2.2, because the height, the west pins and the SRAM places change.
+of at most 96,000 um2. It computes the 2.0 function: ties round half up, as
+the requirements ask, and 0x010 is unmapped, as in 1.0 to 2.0. Its latency
+(2W + 8), stall latency and BMU of four stages are 2.2's. The tile is made
+again from synthesis from the 3.0 sources by the 2.2 stages, at the 2.2
+tile's outline and pins. It is not a drop-in for 2.2, because the function,
+the height, the west pins and the SRAM places change.
+
+The top's registers and crossings in 3.0 differ from 2.2's RTL in four
+places, all described above (Resets, Clock-domain crossings, Window length):
+
+- ``ahb_hreadyout`` and ``ahb_hresp`` are cleared asynchronously by
+  ``hresetn``.
+- Each table crossing keeps the table of a remembered commit in a pending
+  register (143 flops).
+- The core's need for tables stands in every status word until both tables
+  have arrived, and both sides wait after their own reset before the next
+  handshake (a tick flop on ``hclk``, its synchronizer and counters).
+- ``WINDOW`` is a local parameter of the top, taken from ``siso_pkg``.
 
 Floorplan of 3.0
 ~~~~~~~~~~~~~~~~
