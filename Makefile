@@ -225,3 +225,4 @@ clean:
 -include spin/bench.mk
 -include recovery/recovery.mk
 -include lower/lower.mk
+-include tests/stall/stall.mk
