@@ -372,6 +372,17 @@ The status register STALL_MAX holds the largest stall latency seen since the
 core reset: the number of rising edges from edge 0 to the first edge at which
 every tile holds. The design gives 4.
 
+STALL_MAX is derived from the top's own copy of ``run`` at the tile pins, plus
+two edges for the tile's pin register and clock gates, so it cannot see a
+tile that holds late. ``make tile-stall`` measures the hold at the tile
+registers in the backpressure runs (seeds 1 and 2) and the stall run of the
+bench. A probe on every clock gate and register group of each tile takes, for
+each stall, the edge after the last clock pulse or register change, counted
+from edge 0 and looked for up to edge R + 3. R is the edge at which the port
+register samples ``ext_ready`` high again, and the rise takes the same four
+edges to open the gates, so R + 3 is the last edge of the hold. The target
+fails above 4.
+
 Resets
 ------
 
