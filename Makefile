@@ -226,3 +226,4 @@ clean:
 -include recovery/recovery.mk
 -include lower/lower.mk
 -include lower/repair.mk
+-include tests/stall/stall.mk
