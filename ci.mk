@@ -4,7 +4,7 @@ BUILD ?= build
 CI_DIR = $(BUILD)/ci
 CI_SOURCE_STEPS = signoff-tile signoff-top signoff-tile-1.1 signoff-top-1.1 cases-1.1 signoff-tile-2.0 signoff-top-2.0 \
     signoff-tile-2.1 signoff-top-2.1 cases-2.1 signoff-tile-2.2 signoff-top-2.2 signoff-tile-3.0 signoff-top-3.0 \
-    tile-unit sequencer-unit
+    repair-3.0 tile-unit sequencer-unit
 CI_FLOW_STEPS = place-tile equivalence-tile early-tile synth-top early-top floorplan-tile abstract-tile \
     floorplan-top slvt-share target-checks
 CI_STEPS = $(CI_SOURCE_STEPS) $(CI_FLOW_STEPS)
@@ -133,6 +133,12 @@ ci-signoff-tile-3.0: ci-lower-sources
 
 ci-signoff-top-3.0: ci-lower-sources
 	signoff run signoff/siso_top_3.0.toml --only $(LOWER_SOURCE_CHECKS) -j $(THREADS) --out $(CI_DIR)/signoff/siso_top_3.0
+	$(ci_passed)
+
+# The five repair tests on the 3.0 RTL and their run on the 2.2 RTL, where
+# each must fail, and the tile stall latency with its broken copy.
+ci-repair-3.0: ci-recovery-sources ci-lower-sources
+	$(ci_copies) repair-tests repair-tests-before tile-stall tile-stall-caught
 	$(ci_passed)
 
 .PHONY: ci-lower-sources

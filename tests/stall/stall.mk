@@ -53,3 +53,12 @@ tile-stall-broken: lower-sources
 	    && grep -qx '    run_q <= run_late;' $(STALL_DIR)/broken/rtl/siso_tile.sv \
 	    || { echo "tile-stall-broken: the run register is not found once in siso_tile.sv"; exit 1; }
 	$(call stall_check,broken,$(STALL_DIR)/broken/rtl)
+
+# The broken run as a check that passes: it must fail, with the figure 5.
+.PHONY: tile-stall-caught
+tile-stall-caught:
+	@if $(MAKE) --no-print-directory tile-stall-broken > $(STALL_DIR)/broken.log 2>&1; then \
+	    cat $(STALL_DIR)/broken.log; echo "tile-stall-caught: the broken copy passed"; exit 1; fi
+	@grep -qx 'FIGURE tile_stall_latency_cycles 5' $(STALL_DIR)/broken/table.txt \
+	    || { cat $(STALL_DIR)/broken.log; echo "tile-stall-caught: the broken copy did not read 5"; exit 1; }
+	@echo "tile-stall-caught: the broken copy fails with 5"
