@@ -123,6 +123,7 @@ project-checks-3.0: lower-top
 # top's plan, unused.
 lower-checks: lower-top
 	$(MAKE) --no-print-directory lower-frame
+	$(call spare_check,$(LOWER_BUILD)/siso_tile/final.def,25,$(LOWER_BUILD)/siso_tile/floorplan.def)
 	$(call spare_check,$(LOWER_BUILD)/siso_top/final.def,20,$(LOWER_BUILD)/siso_top/pdn.def)
 
 # PICTURES
@@ -130,6 +131,9 @@ lower-checks: lower-top
 
 lower-pictures: lower-top
 	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen LEF_FILES='$(LEF_FILES)' PICTURE_DEF=$(LOWER_BUILD)/siso_tile/final.def \
+	    PICTURE=doc/images/siso_tile_3.0.png PICTURE_WIDTH=700 openroad -no_init -exit flow/siso_tile/picture.tcl \
+	    > $(LOWER_BUILD)/pictures_tile.log 2>&1 || { tail -20 $(LOWER_BUILD)/pictures_tile.log; exit 1; }
 	QT_QPA_PLATFORM=offscreen LEF_FILES='$(LEF_FILES)' MACRO_LEF_FILES='$(SRAM_LEFS) $(LOWER_TILE_DIR)/siso_tile.lef' \
 	    PICTURE_DEF=$(LOWER_BUILD)/siso_top/final.def PICTURE=doc/images/siso_top_3.0.png PICTURE_WIDTH=900 \
 	    openroad -no_init -exit flow/siso_top/picture.tcl > $(LOWER_BUILD)/pictures_top.log 2>&1 \
