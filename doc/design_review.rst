@@ -587,8 +587,8 @@ of every release in one clone of commit c640e77 (``runs/release-2.2.rst``).
 Release 3.0: a lower block
 --------------------------
 
-Release 3.0 puts the 2.2 function and the signed-off 2.2 tile into a lower
-top with the three boundary SRAMs in the south band. One review round, made
+Release 3.0 puts the 2.2 implementation into a lower top with the three
+boundary SRAMs in the south band. One review round, made
 apart from the writing of its plan, found L1 to L3. The figures in the last
 column come from the 3.0 floorplan trial and layout (``runs/release-3.0.rst``).
 
@@ -623,13 +623,12 @@ column come from the 3.0 floorplan trial and layout (``runs/release-3.0.rst``).
      - medium
      - No stage was added, because the placed timing of the trial showed no
        need: at placement in its first formulation the boundary reads keep
-       232.6 ps of setup at SS and the writes 178.3 ps. The top RTL is
-       2.2's, and the writes come from the spine's pending and hold
-       registers as before.
+       232.6 ps of setup at SS and the writes 178.3 ps. The writes come
+       from the spine's pending and hold registers as in 2.2.
      - ``make lower-boundary-paths`` at placement and on the routed top
-       of the release run (worst read +151.9 ps, write +84.5 ps at SS, hold
-       +46.9 ps at FF), and the chains of 851/851/851/851/851/851/849 flops
-       in the floorplan check and the scan simulation
+       (worst read +137.8 ps, write +149.1 ps at SS, hold +37.9 ps at FF),
+       and the ``clk`` chains of 852/852/852/852/852/852/850 flops in the
+       floorplan check and the scan simulation
    * - L3
      - The floorplan script derived the band and spine heights from the
        macros and placed the three 64x256 in a block inside the spine, so a

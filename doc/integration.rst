@@ -340,7 +340,7 @@ clock runs in shift. The flow reports the chain lengths. The tile's
 placement log (``build/siso_tile/place.log``) gives each of its five chains,
 931 registers in this release, and ``build/siso_top/reports/scan_chains.rpt``
 gives the top's own, 849 to 851 registers on chains 40 to 46 and 612 on
-chain 47. ASAP7's scan flop has only an inverting output, so a chain may
+chain 47 (3.0: 850 to 852 and 903). ASAP7's scan flop has only an inverting output, so a chain may
 invert its pattern. The reset synchronizers are on no chain.
 
 Simulation models
@@ -426,10 +426,9 @@ pins and SRAM places. The chip sees these differences from 2.1:
 Values and the ID register are 2.1's. The figures come from the views runs of
 each release (``build/2.*/siso_top/reports/views_summary_*.rpt``).
 
-Release 3.0 is the 2.2 function and the 2.2 tile in a lower block for the
-next chip, and ``make handoff-3.0`` builds its views into
-``build/3.0/handoff``; its tile views are the 2.2 tile's. It is not a drop-in
-for 2.2. The south edge is 1.0's (the same width, every south pin at its x,
+Release 3.0 is the 2.0 function, with the 2.2 pipeline, in a lower block for
+the next chip, and ``make handoff-3.0`` builds its views, those of its own
+tile included, into ``build/3.0/handoff``. It is not a drop-in for 2.2. The south edge is 1.0's (the same width, every south pin at its x,
 on M5, in the same order: ``make lower-frame``), and the supply pins, the
 scan ports, both modes, the clock periods and the port budgets are 2.2's.
 The chip sees these differences from 2.2:
@@ -451,13 +450,23 @@ The chip sees these differences from 2.2:
      - in the south band, between the pairs
    * - ``clk`` insertion delay at SS, TT, FF
      - 409.0, 307.3, 249.4 ps
-     - 402.7, 305.3, 250.2 ps
+     - 409.6, 310.6, 253.3 ps
    * - ``hclk`` insertion delay at SS, TT, FF
      - 116.2, 86.8, 70.2 ps
-     - 114.1, 86.6, 70.8 ps
+     - 133.4, 100.8, 82.3 ps
+   * - negative ties of the extrinsic scaling
+     - away from zero
+     - half up, as 1.0 to 2.0
+   * - address 0x010
+     - ID, 0x0000_0201
+     - unmapped, ERROR as in 1.0 to 2.0
+   * - ``ahb_hreadyout``, ``ahb_hresp`` when ``hresetn`` falls
+     - at the next ``hclk`` edge
+     - at once
 
-Values, the ID register and the latency are 2.2's. The 3.0 figures come from
-``build/3.0/siso_top/reports/views_summary_*.rpt``.
+The latency is 2.2's. The registers and crossings of 3.0 differ from 2.2's as
+the interface specification gives under Release 3.0. The 3.0 figures come
+from ``build/3.0/siso_top/reports/views_summary_*.rpt``.
 
 Estimates and gaps
 ------------------

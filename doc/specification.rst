@@ -1048,11 +1048,11 @@ AHB-Lite with its crossings, and no macro.
 
 The height is whole rows of 0.27 um between two 1.08 um core margins. The
 band is 54.8 um (46.8 um macros over the 8.0 um port strip), then a 2.0 um
-gap, the two rows of the 2.2 tile (66.150 um each), a 39.0 um spine and a
+gap, the two tile rows (66.150 um each), a 39.0 um spine and a
 3.0 um top margin. The sum, 231.1 um, rounds up to 848 rows, which gives
 414.990 x 231.120 um (95,912 um2, 1.80:1), the tallest outline within
 96,000 um2. The spine's height comes from its wires: the middle cut of the
-routed 3.0 top (x = 207.5 um) is crossed by 708 horizontal wires on M2, M4
+routed 3.0 top (x = 207.5 um) is crossed by 729 horizontal wires on M2, M4
 and M6, against about 2,400 tracks on those layers in the 38.88 um between
 the rows.
 
@@ -1105,11 +1105,11 @@ The schedule is 2.2's. The read of word j + 1 and the write of each tile's
 ``bnd_out`` take the same cycles, with no register beside a macro: the
 macro's read data reach ``bnd_in`` over about 110 um of buffered wire, and
 the writes come from the spine's pending and hold registers. On the routed
-3.0 top the worst read path keeps 151.9 ps of setup at SS and the worst
-write 84.5 ps, and hold at FF keeps 46.9 ps (``make lower-boundary-paths
-BOUNDARY_STAGE=final``).
-Because no register was added, the top's own chains 40 to 46 hold 849 to 851
-flops, as in 2.2, and the read-write hazards of 2.2 are unchanged. The
+3.0 top the worst read path keeps 137.8 ps of setup at SS and the worst
+write 149.1 ps, and hold at FF keeps 37.9 ps (``make lower-boundary-paths
+BOUNDARY_STAGE=final``). The read-write hazards of 2.2 are unchanged. The
+top's own ``clk`` chains 40 to 46 hold 850 to 852 flops, and the ``hclk``
+chain 47 holds 903 with the pending registers of the table crossings. The
 boundary macros' clock pins hang on the register tree, each balanced to the
 mean of its own registers, as the other SRAMs are.
 
