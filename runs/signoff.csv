@@ -79,6 +79,22 @@ siso_tile_2.2,setup_slack_ns,0.020332
 siso_tile_2.2,synth_cells,18815
 siso_tile_2.2,timed_endpoints,19260
 siso_tile_2.2,wire_length_um,109315
+siso_tile_3.0,bench_cycles,3327
+siso_tile_3.0,bench_end_to_end_steps_per_cycle,6.402
+siso_tile_3.0,bench_stall_latency_cycles,4
+siso_tile_3.0,bench_steps_per_cycle,7.387
+siso_tile_3.0,cell_area_um2,3572.11
+siso_tile_3.0,core_area_um2,6104.72
+siso_tile_3.0,die_area_um2,6104.72
+siso_tile_3.0,excepted_endpoints,0
+siso_tile_3.0,exceptions,2
+siso_tile_3.0,hold_slack_ns,0.008959
+siso_tile_3.0,period_ns,1
+siso_tile_3.0,power_mw,8.23297
+siso_tile_3.0,setup_slack_ns,0.017843
+siso_tile_3.0,synth_cells,18873
+siso_tile_3.0,timed_endpoints,19260
+siso_tile_3.0,wire_length_um,110627
 siso_top,bench_cycles,3319
 siso_top,bench_end_to_end_steps_per_cycle,6.415
 siso_top,bench_stall_latency_cycles,4
