@@ -184,16 +184,16 @@ siso_top_3.0,bench_cycles,3327
 siso_top_3.0,bench_end_to_end_steps_per_cycle,6.402
 siso_top_3.0,bench_stall_latency_cycles,4
 siso_top_3.0,bench_steps_per_cycle,7.387
-siso_top_3.0,cell_area_um2,5135.81
+siso_top_3.0,cell_area_um2,5151.16
 siso_top_3.0,core_area_um2,94521.6
 siso_top_3.0,die_area_um2,95912.5
-siso_top_3.0,excepted_endpoints,1236
+siso_top_3.0,excepted_endpoints,1240
 siso_top_3.0,exceptions,14
-siso_top_3.0,hold_slack_ns,0.00559
+siso_top_3.0,hold_slack_ns,0.009814
 siso_top_3.0,max_delays_ns,11
 siso_top_3.0,period_ns,1
-siso_top_3.0,power_mw,123.669
-siso_top_3.0,setup_slack_ns,0.053646
-siso_top_3.0,synth_cells,13915
-siso_top_3.0,timed_endpoints,34230
-siso_top_3.0,wire_length_um,678862
+siso_top_3.0,power_mw,123.221
+siso_top_3.0,setup_slack_ns,0.063561
+siso_top_3.0,synth_cells,14808
+siso_top_3.0,timed_endpoints,35434
+siso_top_3.0,wire_length_um,722970
