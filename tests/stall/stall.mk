@@ -57,6 +57,7 @@ tile-stall-broken: lower-sources
 # The broken run as a check that passes: it must fail, with the figure 5.
 .PHONY: tile-stall-caught
 tile-stall-caught:
+	@mkdir -p $(STALL_DIR)
 	@if $(MAKE) --no-print-directory tile-stall-broken > $(STALL_DIR)/broken.log 2>&1; then \
 	    cat $(STALL_DIR)/broken.log; echo "tile-stall-caught: the broken copy passed"; exit 1; fi
 	@grep -qx 'FIGURE tile_stall_latency_cycles 5' $(STALL_DIR)/broken/table.txt \
