@@ -4,25 +4,36 @@ Releases
 The block has six releases. Release 1.1 is the current 850 MHz part,
 release 2.0 is its 1 GHz speed grade, release 2.1 is a metal-only change
 of the grade, release 2.2 implements the 2.1 function again for less
-power, and release 3.0 puts the 2.2 function and tile into a lower block
-for the next chip.
+power, and release 3.0 puts the 2.0 function in the 2.2 implementation into
+a lower block for the next chip, with its registers and crossings repaired.
 
 Release 3.0
 -----------
 
-Release 3.0 is a lower block for the next chip: the 2.2 function and the
-signed-off 2.2 tile, reused as a hard macro, in a top of 414.990 x 231.120 um
-(95,912 um2, 1.80:1) with 1.0's south edge. Its values, register map, ID
-(0x0000_0201, the function version) and latency are 2.2's, and its top RTL is
-2.2's unchanged. It is not a drop-in for 2.2: the height, the west pins and
-the boundary SRAMs' places change (``doc/specification.rst``, Release 3.0).
+Release 3.0 is a lower block for the next chip: the 2.0 function, with
+half-up rounding at every tie and no ID register, in the 2.2 implementation
+(the four-stage BMU), in a top of 414.990 x 231.120 um (95,912 um2, 1.80:1)
+with 1.0's south edge. Its tile is made from synthesis by the 2.2 stages at
+the 2.2 outline. Its top's registers and crossings are repaired against 2.2:
+``ahb_hreadyout`` is high from the fall of ``hresetn``, a remembered commit
+keeps the table of its write, the core's request for tables stands until both
+have arrived and survives resets of either side, and the window length is
+set in ``siso_pkg`` alone. It is not a drop-in for 2.2: the function, the
+height, the west pins and the boundary SRAMs' places change
+(``doc/specification.rst``, Release 3.0).
 
 .. image:: images/siso_top_3.0.png
    :width: 600
    :alt: routed siso_top of release 3.0, with the boundary SRAMs in the gaps of the south band and no macro in the spine
 
+.. image:: images/siso_tile_3.0.png
+   :width: 400
+   :alt: routed siso_tile of release 3.0
+
 What differs from 2.2:
 
+- Negative ties of the extrinsic scaling round half up, and 0x010 answers
+  ERROR, as in 1.0 to 2.0.
 - The three boundary SRAMs (64x256) lie in the gaps of the south band, below
   the channels, and the spine holds only logic, 39.0 um high.
 - The boundary unit's per-tile registers are fenced into strips of the spine
@@ -43,6 +54,9 @@ What differs from 2.2:
    * - area, um2
      - 103,532
      - 95,912 (goal at most 96,000)
+   * - tile utilization, routed
+     - 58.7%
+     - 58.9%
    * - boundary SRAMs
      - in the spine, 126.4 to 173.2 um
      - in the band's three gaps, 8.1 to 54.9 um
@@ -51,25 +65,25 @@ What differs from 2.2:
      - 38.88 um
    * - wires across the spine's middle cut
      - 847
-     - 708
-   * - global route overflow, first routes / final
-     - 39,488 / 0 tracks
-     - 15,241 / 0 tracks
+     - 729
    * - worst boundary read, write setup at SS; hold at FF
      - +272.6, +123.7 ps; +20.3 ps
-     - +151.9, +84.5 ps; +46.9 ps
+     - +137.8, +149.1 ps; +37.9 ps
+   * - tile setup at SS, hold at FF (sign-off)
+     - +20.3, +7.3 ps
+     - +17.8, +9.0 ps
    * - top setup at SS, hold at FF (sign-off)
      - +63.9, +8.9 ps
-     - +53.6, +5.6 ps
+     - +63.6, +9.8 ps
    * - flat setup at SS, hold at FF, skew at SS
      - +11.4, +7.2, 30.3 ps
-     - +11.4, +5.6, 35.7 ps
+     - +8.3, +8.6, 89.0 ps
    * - static IR drop, top grid
      - 0.71%
-     - 1.20%
-   * - block power at TT on the workload
-     - 122.97 mW
-     - 123.67 mW (goal 125.0)
+     - 1.18%
+   * - tile and block power at TT on the workload
+     - 8.32, 122.97 mW
+     - 8.23, 123.22 mW (goals 8.60 and 125.0)
 
 Commands
 ~~~~~~~~
@@ -79,16 +93,21 @@ Commands
 
    * - Command
      - What it does
-   * - ``make lower-top``, ``make handoff-3.0``
-     - the 3.0 sources in ``build/3.0``, the 2.2 tile (built by the 2.2
-       stages and checked against the six 2.2 sums), the 3.0 top from
-       synthesis to GDS and its views, and the hand-off
+   * - ``make lower-tile``, ``make lower-top``, ``make handoff-3.0``
+     - the 3.0 sources in ``build/3.0``, the 3.0 tile and the 3.0 top from
+       synthesis to GDS and their views, and the hand-off
    * - ``make lower-bench``
-     - the twelve runs of the sign-off bench on the 3.0 RTL
+     - the runs of the sign-off bench on the 3.0 RTL
+   * - ``make repair-tests``, ``make repair-tests-before``
+     - the tests of the five repaired faults on the 3.0 sources, and on the
+       2.2 sources, where each must fail
+   * - ``make tile-stall``, ``make tile-stall-caught``
+     - the hold at every register of every tile after ``ext_ready`` falls,
+       and the run on a copy whose tiles hold one edge late
    * - ``make signoff-3.0``
-     - the ``siso_tile_2.2`` sign-off, then ``siso_top_3.0``, then the
+     - the ``siso_tile_3.0`` sign-off, then ``siso_top_3.0``, then the
        project's checks on 3.0 (flat timing, scan shift, reset simulation,
-       target checks, the south-edge frame check and the spare count)
+       target checks, the south-edge frame check and the spare counts)
    * - ``make lower-frame``, ``make lower-frame-broken``
      - the 3.0 top against 1.0's south edge, and the check's run on a frame
        with one pin moved
@@ -96,36 +115,40 @@ Commands
      - the boundary SRAMs' read and write paths at a stage
        (``BOUNDARY_STAGE`` = place, cts or final)
    * - ``make lower-pictures``
-     - the picture of the routed 3.0 top
+     - the pictures of the routed 3.0 tile and top
 
 Status
 ~~~~~~
 
-Release 3.0 is commit 34d871c, with its top's sign-off figures recorded in
-1c87708, and it is signed off. In one clean clone with an empty build folder,
-``make -k -j 3 signoff RELEASE=1 THREADS=8 SIGNOFF_JOBS=6`` rebuilt every
-release from synthesis in 305 minutes (exit status 0) and gave SIGNOFF PASS
-under ``--release`` at ``siso_tile_2.2`` (29 passed) and then
-``siso_top_3.0`` (31 passed), with the locked goals met (95,912 um2 against
-96,000; 123.67 mW against 125.0 on the whole workload). Flat timing (setup
-+11.4 ps at SS, hold +5.6 ps at FF, skew 35.7 ps), scan shift through all 48
-chains, the four-state reset simulation, every target check, the south-edge
-check against 1.0's frame and the spare count passed, and ``make
-handoff-3.0`` wrote the views. The same run signed off 1.0 to 2.2 again with
-their project checks and repeated all 23 sums (``runs/release-3.0.rst``).
+Release 3.0 as repaired is signed off at commits 0f2a5f4 (tile) and 0672f3f
+(top, which adds only the top's recorded figures). In one clean clone with
+an empty build folder, every layout of 1.0 to 2.2 was rebuilt and repeated
+all 23 sums, the 3.0 tile and top were built from synthesis, and the
+sign-off command gave SIGNOFF PASS under ``--release`` at ``siso_tile_3.0``
+(29 passed) and ``siso_top_3.0`` (31 passed), with the goals met (95,912 um2
+against 96,000, 8.23 mW against 8.60 and 123.22 mW against 125.0 on the
+whole workload). Flat timing (setup +8.3 ps at SS, hold +8.6 ps at FF, skew
+89.0 ps), scan shift through all 48 chains, the four-state reset
+simulation, every target check, the south-edge check against 1.0's frame
+and both spare counts passed, and ``make handoff-3.0`` wrote the views. The
+five repair tests pass on 3.0 and fail on 2.2, and every tile holds from
+edge 4 of a stall (``make tile-stall``). The record is
+``runs/repair-3.0.rst``; the first 3.0 layout is recorded in
+``runs/release-3.0.rst``.
 
 Known limits of 3.0
 ~~~~~~~~~~~~~~~~~~~
 
-- The top's hold slack at FF is +5.6 ps, against +8.9 ps in 2.2, on the
-  hclk path from the west pin ``ahb_haddr[10]``; flat hold is the same path.
-- The block takes 0.70 mW more than 2.2, in the top's own instances; the rise
-  was not split by unit.
-- The trial's second formulation had 82.9 ps of flat skew at SS, the layout
-  as built 35.7 ps, with only the spare points moved; no run traced why.
-- The limits of 2.2 hold for 3.0 as well, with its tile: no BMU delay
-  simulation, tile hold +7.3 ps at FF, the surviving mutants, typical-only
-  SRAM views, sampled DRC windows, no metal fill and no dynamic IR.
+- The flat skew is 89.0 ps at SS, within the limit of 100 ps but above 2.2's
+  30.3 ps, from a late branch of the top's own tree (``u_output.gather_q``);
+  no run traced why.
+- The tile keeps +17.8 ps of setup at SS after the recovery pass that brings
+  it to 58.9%.
+- The waits after a fabric reset hold while ``clk`` is the faster clock, as
+  both specified periods make it.
+- The limits of 2.2 hold for 3.0 as well: no BMU delay simulation, the
+  surviving mutants (tile #107, top #1 and #97), typical-only SRAM views,
+  sampled DRC windows, no metal fill and no dynamic IR.
 
 Release 2.2
 -----------

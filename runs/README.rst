@@ -427,3 +427,41 @@ this table.
      - 0
      - 3.0 top 5,135.8
      - ``release-3.0.rst``
+   * - 3.0 repair, first tile and top from the repaired sources
+     - tile and top
+     - tile sign-off PASS (28 passed) at 59.2%, over the utilization
+       target; top route stopped on 8 nested V6 vias, then setup -5.1 ps at
+       SS (sign-off slack check), +14.8 ps after the sizing ECO; the top's
+       sign-off failed clocks (port skew 60.9 ps) and was stopped
+     - tile +25.6, top -5.1
+     - -0.0097
+     - tile +9.7, top +11.0
+     - 0
+     - 8 V6, then 0
+     - tile 3,588.2, top 5,206.4
+     - ``repair-3.0.rst``
+   * - 3.0 repair with the tile's recovery pass
+     - tile and top
+     - route, finish; tile sign-off PASS (28 passed), top PASS (30 passed),
+       both with ``--record``; project checks pass
+     - tile +17.8, top +63.6
+     - 0
+     - tile +9.0, top +9.8
+     - 0
+     - 0
+     - tile 3,572.1, top 5,151.2
+     - ``repair-3.0.rst``
+   * - 3.0 release run in a clean clone, commits 0f2a5f4 and 0672f3f
+     - every layout of 1.0 to 3.0; sign-off of 3.0
+     - every layout of 1.0 to 2.2 rebuilt, all 23 sums repeated; 3.0 tile
+       and top built, equal to the working layouts; ``siso_tile_3.0`` (29
+       passed) and ``siso_top_3.0`` (31 passed) PASS under ``--release``;
+       3.0 project, south-edge and spare checks pass; ``make handoff-3.0``
+       passes
+     - tile +17.8, top +63.6
+     - 0
+     - tile +9.0, top +9.8
+     - 0
+     - 0
+     - tile 3,572.1, top 5,151.2
+     - ``repair-3.0.rst``
