@@ -76,6 +76,19 @@ The sign-off bench of 3.0 is the 2.0 bench with the 1.1 cases, whose 13 runs
 pass on the 3.0 RTL. Its fault at both levels is the 2.1 extrinsic unit
 (``tests/cases/faults/lower_ties_away.patch``), which that bench must catch.
 
+Stall latency at the tiles
+--------------------------
+
+The bench's stall latency is STALL_MAX, which the top's monitor derives from
+its own copy of the stall at the tile pins plus two edges for the tile, so a
+tile that held late would still read 4. ``make tile-stall`` binds a probe to
+every clock gate and register group of each tile and runs the backpressure
+(seeds 1 and 2) and stall runs of the sign-off bench on the 3.0 RTL. Counted
+from edge 0 of ``siso_stall_chain``, every tile holds from edge 4 in each of
+the 2,601 stalls, and ``run_q`` falls at edge 3. A copy whose tiles register
+``run`` twice reads 5 and fails, while its STALL_MAX still reads 4
+(``make tile-stall-caught``, in CI).
+
 Tile
 ----
 
@@ -261,7 +274,8 @@ CI
 CI ran on a clean clone of commit 0672f3f with an empty HOME, beside the
 release run: 26 passed and 1 failed in 9 minutes 46 seconds. ``repair-3.0``
 failed because ``tile-stall-caught`` wrote its log before the stall folder
-existed. Commit b812f60 makes the folder first.
+existed. Commit b812f60 makes the folder first. On a clean clone of commit
+5f6185a CI then passed: 27 passed, 0 failed, in 8 minutes 45 seconds.
 
 Left open
 ---------
